@@ -1,0 +1,619 @@
+.. ====================================================================
+.. specification.rst: dorchester-svx road extender specification
+.. ====================================================================
+
+###############################################
+dorchester-svx secondary-vertex road extender
+###############################################
+
+1 Design
+========
+
+The road extender takes fitted inner-layer tracks on two 128-bit
+valid/ready streams, extrapolates each track through four outer layers
+and returns, for every event, the detector modules to read out with
+their strip and z ranges. It is built in ASAP7 for a core clock of
+1.0625 GHz (period 0.941176 ns).
+
+The block has two levels. The partition ``svx_engine`` is hardened once
+and placed ``NUM_ENGINES`` times (8). The top ``svx_top`` holds the input
+stage and distributor, the two request mergers, the latency monitor, the
+320-bit hit-bus pipeline, the AXI4-Lite register file with its table
+window, the memory BIST sequencer and an IEEE 1149.1 TAP.
+
+Each engine owns one phi sector of 360/``NUM_ENGINES`` degrees and
+processes one layer of one track per cycle, so one track every four
+cycles. At eight engines the sustained rate is two tracks per cycle.
+
+The parameters below are fixed in the package ``svx_pkg``.
+
+============================  =========  =======================================
+Parameter                     Value      Meaning
+============================  =========  =======================================
+``NUM_ENGINES``               8          engines, one per sector (6, 7 or 8)
+``NUM_LAYERS``                4          outer layers
+``MODULES``                   128        modules per engine, 32 per layer
+``LATENCY_LIMIT``             20         cycles from acceptance to last commit
+============================  =========  =======================================
+
+2 Data formats
+==============
+
+2.1 Fixed-point scales
+----------------------
+
+Angles use a full circle of 65,536 units. Every other field is a two's
+complement integer in the units below.
+
+=================  ======  ==========================  ======================
+Quantity           Bits    Unit                        Range
+=================  ======  ==========================  ======================
+phi0, phi          16      2 pi / 65536 rad            full circle, wraps
+curvature (1/2R)   16 s    2^-26 per mm                +-4.9e-4 per mm
+d0                 16 s    2^-10 mm                    +-32 mm
+z0, z              16 s    2^-5 mm                     +-1024 mm
+cot theta          16 s    2^-12                       +-8
+strip, z strip     11      one strip of the module     0 to 2047
+=================  ======  ==========================  ======================
+
+2.2 Track word
+--------------
+
+The track word is 128 bits wide. Bits not listed are reserved and
+ignored.
+
+=========  =============  ==================================================
+Bits       Field          Meaning
+=========  =============  ==================================================
+0          ``kind``       1 track, 0 empty
+1          ``last``       last word of the event on this stream
+9:2        ``tag``        event tag
+25:10      ``curv``       curvature, signed
+41:26      ``phi0``       azimuth at the beam line
+57:42      ``d0``         impact parameter, signed
+73:58      ``z0``         z at the point of closest approach, signed
+89:74      ``cot``        cot theta, signed
+=========  =============  ==================================================
+
+An event ends on a stream with the word that has ``last`` set. A stream
+with no track in an event sends one word with ``kind`` 0 and ``last`` 1.
+A word with ``kind`` 0 and ``last`` 0 is accepted and discarded. Both
+streams carry the same event sequence in tag order. The event's tag, as
+used in requests, is the tag of the last word of stream 0. A last word of
+stream 1 whose tag differs sets ``STATUS.tag_mismatch``.
+
+2.3 Request word
+----------------
+
+The request word is 64 bits wide.
+
+=========  =============  ==================================================
+Bits       Field          Meaning
+=========  =============  ==================================================
+0          ``last``       last word of the event on this port
+1          ``empty``      the word carries no request
+9:2        ``tag``        event tag
+12:10      ``sector``     sector, equal to the engine index
+19:13      ``module``     module: layer in 19:18, index in 17:13
+30:20      ``strip_lo``   first strip
+41:31      ``strip_hi``   last strip
+52:42      ``z_lo``       first z strip
+63:53      ``z_hi``       last z strip
+=========  =============  ==================================================
+
+An engine sends the same format to its merger. There ``last`` marks the
+engine's final word for the event, and a word with ``empty`` and ``last``
+set means that the engine has no request for the event.
+
+2.4 Merge entry
+---------------
+
+A merge entry is the low 59 bits of a 64-bit merge-state word: ``tag``
+(7:0), ``module`` (14:8), ``strip_lo`` (25:15), ``strip_hi`` (36:26),
+``z_lo`` (47:37) and ``z_hi`` (58:48). Bits 63:59 are written 0.
+
+3 Engine function
+=================
+
+3.1 Configuration
+-----------------
+
+Each engine holds nine 64-bit configuration entries, loaded through the
+table window (section 7.3). All are 0 after a core reset.
+
+=======  =========  =================  =====================================
+Entry    Bits       Field              Meaning
+=======  =========  =================  =====================================
+0        15:0       ``sector_start``   first phi of the sector
+0        31:16      ``sector_width``   phi units in the sector
+0        34:32      ``sector_index``   sector field of the requests
+0        38:36      ``bin_shift``      log2 of the phi width of a module
+1+L      15:0       ``ka``             phi per curvature, layer L
+1+L      31:16      ``kb``             phi per d0
+1+L      47:32      ``kc``             phi per curvature times d0
+1+L      63:48      ``kd``             z per cot theta
+5+L      15:0       ``ke``             z per curvature squared times cot
+5+L      31:16      ``kw``             window per unit of abs(d0)
+5+L      47:32      ``zspan``          half z length of the layer, unsigned
+=======  =========  =================  =====================================
+
+The constants ``ka`` to ``ke`` are signed. For a layer at radius r (mm)
+they are the coefficients of the expansion in section 3.2, rounded to
+the scales shown there.
+
+3.2 Helix expansion
+-------------------
+
+The second-order products are formed once per track from the top eight
+bits of each operand. ``>>>`` is an arithmetic shift, which rounds toward
+minus infinity, and every product is exact before the shift.
+
+.. code-block:: text
+
+   c8    = curv[15:8]              (signed 8)
+   d8    = d0[15:8]                (signed 8)
+   t8    = cot[15:8]               (signed 8)
+   p_cc  = c8 * c8                 (unsigned, at most 16384)
+   p_cd  = c8 * d8                 (signed 16)
+   p_cct = {0, p_cc[14:8]} * t8    (signed 16)
+
+For layer L the track's phi and z at the layer radius are:
+
+.. code-block:: text
+
+   phi_L = (phi0 + (ka*curv >>> 12) + (kb*d0 >>> 16) + (kc*p_cd >>> 16)) mod 65536
+   z_L   =  z0   + (kd*cot  >>> 12) + (ke*p_cct >>> 16)        (signed 19, no wrap)
+
+The terms are the expansion of phi(r) = phi0 + asin(r/(2R) + d0/r) and
+z(r) = z0 + s(r) cot theta to second order, with the path length s taken
+as r + r^3/(24 R^2).
+
+3.3 Window
+----------
+
+The scattering table is read at address ``{L, cbin}``, where ``cbin`` is
+bits 14:10 of abs(curv), saturated to 31. Its entry gives ``ms_phi``
+(15:0) and ``ms_z`` (31:16), both unsigned. The window half-widths are:
+
+.. code-block:: text
+
+   dterm = kw * abs(d0) >> 16                   (kw taken as unsigned)
+   w_phi = min(ms_phi + dterm, 65535)
+   w_z   = min(ms_z + dterm, 65535)
+
+abs(-32768) is 32768.
+
+3.4 Module map
+--------------
+
+A window is mapped to the one module that holds its centre.
+
+.. code-block:: text
+
+   dphi  = (phi_L - sector_start) mod 65536
+   pbin  = dphi >> bin_shift
+   keep  = dphi < sector_width  and  pbin < 8  and  -zspan <= z_L < zspan
+   zbin  = 3 if z_L >= zspan/2, 2 if z_L >= 0, 1 if z_L >= -(zspan/2), else 0
+   module = {L, pbin[2:0], zbin}
+
+``zspan/2`` rounds down. A window with ``keep`` 0 is dropped: it makes no
+merge update, and its track still counts as done (section 4).
+
+3.5 Range
+---------
+
+The geometry table is read at ``module``. Its entry gives ``phi_lo``
+(15:0, unsigned), ``z_lo`` (31:16, signed), ``phi_scale`` (47:32) and
+``z_scale`` (63:48), both unsigned with 8 fractional bits.
+
+.. code-block:: text
+
+   sc       = ((phi_L - phi_lo) mod 65536) * phi_scale >> 8
+   sw       = w_phi * phi_scale >> 8
+   zc       = (z_L - z_lo) * z_scale >>> 8
+   zw       = w_z * z_scale >> 8
+   strip_lo = clip(sc - sw),  strip_hi = clip(sc + sw)
+   z_lo     = clip(zc - zw),  z_hi     = clip(zc + zw)
+
+``clip`` limits a value to 0 to 2047, the edges of the centre module. The
+part of a window that lies in a neighbouring module is not requested,
+because a second module per layer would halve the engine's rate at the
+widest windows.
+
+3.6 Merge
+---------
+
+Each engine keeps two merge banks (1R1W macros) and, for each bank, a
+128-bit touched vector in flip-flops. A bank entry is live only while
+its touched bit is set. An update for ``module`` in bank b with new
+ranges does the following:
+
+* if the entry is live, it is replaced by the union: the minimum of the
+  two ``lo`` fields and the maximum of the two ``hi`` fields, for strips
+  and z alike;
+* otherwise it is written with the new ranges, the event's tag and the
+  module;
+* the touched bit is set on the edge at which the write commits.
+
+Updates to one engine are applied in the order of its tracks and, within
+a track, of its layers. The result is therefore the union of every
+window that the engine kept for a module in the event, whatever the
+order. Section 5.3 gives the pipeline that achieves this at one update a
+cycle.
+
+3.7 Drain
+---------
+
+The distributor sends every engine an end-of-event strobe with the
+event's bank and tag (section 4.4). Once no track of that bank is left
+in the engine's pipeline, the engine reads the bank in module order,
+skipping modules whose touched bit is clear. It sends one request per
+touched module, with the entry's tag, module and ranges and the
+configured ``sector_index``. The last request of the event has ``last``
+set. An engine with no touched module sends one word with ``last`` and
+``empty`` set and the strobe's tag. The touched bits are cleared as the
+entries are read, and the bank is then released to the distributor.
+Strobes are served in the order received. A second strobe that arrives
+while the first is drained waits.
+
+4 Input stage and distributor
+=============================
+
+4.1 Sectors and sharing
+-----------------------
+
+The sector of a track is ``floor(phi0 * NUM_ENGINES / 65536)``. Sector
+s begins at ``B(s) = ceil(s * 65536 / NUM_ENGINES)``. With
+``SECTOR_MARGIN`` m, a track is shared when it lies within m units of a
+boundary other than its sector's own start, or within m units above its
+sector's start:
+
+* ``phi0 < B(s) + m``: shared with sector s-1 (mod ``NUM_ENGINES``);
+* ``phi0 >= B(s+1) - m``: shared with sector s+1 (mod ``NUM_ENGINES``).
+
+A shared track goes to both engines, and each maps only the windows that
+fall in its own sector (section 3.4). With m at 0 no track is shared. A
+margin larger than half a sector gives undefined results.
+
+4.2 Acceptance
+--------------
+
+Each stream has one input register. ``trk*_ready`` is a register output,
+so a word is taken on a rising edge of clk at which ``valid`` and
+``ready`` are both high. Ready is high in a cycle only if the word that
+the input register then holds (or the word taken on the edge that began
+the cycle) leaves the register on the next edge. A stream therefore
+never takes a word that would have to wait for an engine in its input
+register, and the decision is made from all of ``phi0``, the margin
+thresholds and the engines' slot state in parallel.
+
+A word leaves the input register when every engine it needs has taken
+it into its holding register (section 5.1). An empty word needs no
+engine and leaves on the next edge. Each engine takes at most one track
+per edge. Where two waiting words want one engine, the older word is
+served first, and words taken on the same edge are served stream 0
+first. An engine is thus reserved for the oldest waiting shared track.
+
+4.3 Events and admission
+------------------------
+
+Each stream counts its events. The bank of a word is the low bit of its
+stream's count, so the two streams' n-th events use the same bank. After
+a stream takes a word with ``last`` set, its ready stays low until both
+of these hold:
+
+* every engine has released the bank that the stream's next event will
+  use;
+* ``CONTROL.run`` is 1, or the other stream has already opened that
+  event.
+
+So a stream runs at most one event ahead of the other, and no word of
+an open event waits for a bank. A word opens an event when it is the
+first word after a ``last`` word, or the first after admission starts.
+
+4.4 End of event
+----------------
+
+Once the last words of an event on both streams have left their input
+registers, the distributor sends the end-of-event strobe with the bank
+and the tag to every engine. It counts the event in ``EVENTS``.
+
+4.5 Run enable
+--------------
+
+``CONTROL.run`` acts only between events. Clearing it lets both streams
+finish the event that either has opened, and then holds both readies
+low. Setting it lets the next event open. A core reset clears it. While
+it is 0 the streams still drop the words of cut events (section 8.2).
+
+5 Engine pipeline
+=================
+
+5.1 Holding and issue
+---------------------
+
+An engine has a holding register for one track and an issue stage that
+issues layers 0 to 3 of a track on four consecutive edges. The holding
+register moves into the issue stage, with the second-order products,
+on the edge after the current track's layer 3 issues, or on the next
+edge when the issue stage is idle. It can be loaded on the same edge at
+which it moves. The issue stage never stalls.
+
+The engine gives the distributor three register outputs, valid for the
+next edge: whether it can take a track then, and whether it could take
+one on the edge after that if it takes a track on the next edge or not.
+
+5.2 Stages
+----------
+
+Edges are counted from the edge I_L that loads the issue stage with
+layer L of a track.
+
+=====  ==========================================  =====================
+Edge   Stage                                       Registered result
+=====  ==========================================  =====================
+I      issue; scattering read starts               track, layer
+I+1    helix, first stage                          products
+I+2    helix, second stage; window                 phi_L, z_L, w_phi, w_z
+I+3    module map                                  module, keep
+I+4    geometry and merge read sampled             read address
+I+5    range, first stage; read data registered    merge data, in-flight write
+I+6    range, second stage                         strip and z ranges
+I+7    merge update                                write data
+I+8    commit                                      bank entry, touched bit
+=====  ==========================================  =====================
+
+5.3 Write in flight
+-------------------
+
+A bank samples the merge read address at I+4, exactly four edges before
+the update commits. Updates of one layer are four edges apart, so the
+previous track's update of the same layer commits on the very edge at
+which the read address is sampled. The 1R1W macro's read data is then
+undefined. That write is the write in flight: its address, bank and data
+are captured on that edge beside the read, and the update takes them in
+place of the read data when module and bank match. Exactly one write can
+meet a read. Writes that commit at I+5 to I+7 belong to other layers and
+so to other modules.
+
+5.4 Latency
+-----------
+
+The latency of a track runs from the edge that takes it at the top's
+port to the edge that commits its layer-3 update (or would commit it,
+for a dropped window). The worst legal case is below.
+
+=========================================================  ======
+Part                                                       Cycles
+=========================================================  ======
+input register to the engine's holding register            1
+wait for the engine (3 for its current track, 4 for an
+older track of the other stream)                           7
+per-track products, holding register to layer-0 issue      1
+issue of layer 3 after layer 0                             3
+layer 3 from issue to commit (section 5.2)                 8
+total                                                      20
+=========================================================  ======
+
+The latency monitor stamps each accepted track and computes, at each
+layer-3 commit, the difference in cycles. It keeps the largest value,
+saturating at 255, and a sticky flag for a value above 20
+(``LATENCY``, section 7.2).
+
+6 Request mergers
+=================
+
+Merger A takes engines 0 to ``NUM_ENGINES``/2 - 1 (rounded up) onto
+``req0``, and merger B the rest onto ``req1``. For each event, in the
+order of the end-of-event strobes, a merger passes its engines' words in
+sector order, each engine's in module order, one word per cycle. It sets
+``last`` only on its final word of the event. An event with no request
+on a port gives one word with ``last`` and ``empty`` set and the event's
+tag. ``req*_valid`` stays high until the word is taken.
+
+7 Register port
+===============
+
+7.1 Protocol
+------------
+
+The register port is an AXI4-Lite slave on ``axi_clk`` with a 16-bit
+address and 32-bit data. ``axi_clk`` is clk divided by two with rising
+edges aligned. One access is served at a time. A write needs AWVALID and
+WVALID together. Where a read and a write wait together, either may go
+first. Responses are OKAY or SLVERR.
+
+========================================  ==================================
+Case                                      Response
+========================================  ==================================
+address not mapped                        SLVERR, read data 0
+write to a read-only register             SLVERR, no effect
+WSTRB other than 4'hF                     SLVERR, no effect
+table access while not allowed (7.3)      SLVERR, no effect, read data 0
+access in progress when core reset        SLVERR
+asserts
+========================================  ==================================
+
+Address bits 1:0 are ignored.
+
+7.2 Registers
+-------------
+
+All registers are on clk and return to the values shown on a core reset.
+An AXI reset alone leaves them unchanged.
+
+=======  ===============  ====  =======  ====================================
+Offset   Name             Acc.  Reset    Fields
+=======  ===============  ====  =======  ====================================
+0x0000   ``ID``           RO    const    0x5356_0001
+0x0004   ``CONTROL``      RW    0        0 ``run``
+0x0008   ``STATUS``       RO    0        0 ``run``, 1 ``idle``, 2
+                                         ``tag_mismatch`` (sticky), 3
+                                         ``bist_running``, 4
+                                         ``bist_rejected`` (sticky)
+0x000C   ``LATENCY``      RW    0        7:0 ``max``, 8 ``over``; a write
+                                         clears both
+0x0010   ``MARGIN``       RW    0        15:0 ``SECTOR_MARGIN``
+0x0014   ``TRACKS``       RO    0        tracks taken, 32-bit, wraps
+0x0018   ``EVENTS``       RO    0        events ended, 32-bit, wraps
+0x001C   ``REQUESTS``     RO    0        non-empty request words sent
+0x0020   ``BIST``         RO    0        7:0 ``done``, 15:8 ``fail``
+0x8000+  table window     RW    -        section 7.3
+=======  ===============  ====  =======  ====================================
+
+``idle`` is 1 when no track, event or drain is in flight anywhere and
+both streams are between events. A write of ``run`` 1 while BIST runs
+gets SLVERR. ``STATUS.tag_mismatch`` and ``bist_rejected`` clear on a
+core reset only.
+
+7.3 Table window
+----------------
+
+Addresses 0x8000 to 0xFFFC reach every engine's tables. Bits 14:12 give
+the engine, 11:10 the table (0 geometry, 1 scattering, 2 configuration),
+9:3 the entry and bit 2 the half (0 bits 31:0, 1 bits 63:32). An engine
+number of ``NUM_ENGINES`` or more, or table 3, is not mapped.
+
+A write of the low half is held in a staging register. A write of the
+high half writes the whole entry, with the staged low half. A read
+reads the entry and returns the half addressed. Configuration entries
+above 8 read 0 and ignore writes.
+
+Table access is allowed only while ``run`` is 0, ``idle`` is 1 and BIST
+is not running. BIST overwrites the geometry and scattering tables, so
+software loads them after BIST.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+=========  ==========  ===========  =======================================
+Clock      Port        Period       Reaches
+=========  ==========  ===========  =======================================
+clk        clk         0.941176 ns  engines, distributor, mergers, hit bus,
+                                    registers, BIST
+axi_clk    axi_clk     1.882352 ns  AXI4-Lite slave only, synchronous to clk
+tck        tck         20 ns        TAP in every mode, every register in
+                                    shift mode through a test clock mux
+=========  ==========  ===========  =======================================
+
+8.2 Resets
+----------
+
+Three resets are inputs: ``rst_n`` (core), ``axi_rst_n`` and ``trst_n``.
+Every scanned flip-flop resets synchronously.
+
+``rst_n`` passes a two-stage synchronizer on clk. The core reset asserts
+and releases only on clk edges shared with ``axi_clk``, and the AXI side
+sees it one edge ahead of the core, so that the AXI ready outputs are low
+for the whole core reset.
+
+``axi_rst_n`` passes a two-stage synchronizer on ``axi_clk`` that
+asserts at once and releases on the second ``axi_clk`` edge after the
+pin rises. Its output resets the AXI slave and gates every AXI handshake
+output.
+
+``trst_n`` clears the TAP's own flip-flops asynchronously, as IEEE
+1149.1 requires. These flip-flops are not scanned.
+
+The framing state is the open flag and latest tag of each track input
+and of each request port. It is cleared only while both synchronized
+resets are asserted together, as at power-up.
+
+The table below gives what each reset alone does.
+
+==================  ========================================================
+Reset alone         Effect
+==================  ========================================================
+core (``rst_n``)    Tracks, events and drains in flight are discarded.
+                    Registers return to their reset values, so ``run`` is 0.
+                    Table contents are kept. Merge entries are dead
+                    because the touched vectors are cleared. Each request
+                    port with an event open sends one word with ``last``
+                    and ``empty`` set and that event's tag before any new
+                    event. Both track inputs then drop words up to and
+                    including the last word of the newest event that
+                    either input had opened, so that they resume at the
+                    same event. An AXI access in progress completes with
+                    SLVERR.
+AXI (``axi_rst_n``) The AXI transaction in flight is dropped. The core, its
+                    registers and the framing state keep running.
+TAP (``trst_n``)    The TAP goes to Test-Logic-Reset with IDCODE selected. A
+                    running BIST continues.
+==================  ========================================================
+
+The ports stop and start accepting transfers as below. Edge 0 is the
+first rising edge of the port's clock at which the pin is seen low.
+
+==========================  =====================  ========================
+Port                        Stops accepting        Accepts again
+==========================  =====================  ========================
+``trk*`` (core reset)       ready low from the     ready rises only after
+                            edge after the         the synchronized reset
+                            synchronized reset     releases
+                            asserts
+``req*`` (core reset)       valid low likewise     closing word, then new
+                                                   events
+AXI ready and valid         at once (asynchronous  second ``axi_clk`` edge
+(AXI reset)                 assertion)             after the pin rises
+AXI ready (core reset)      one ``axi_clk`` edge   one ``axi_clk`` edge
+                            before the core        before the core
+==========================  =====================  ========================
+
+8.3 Modes
+---------
+
+======  ==========================================  ========================
+Mode    Case analysis                               Clocks
+======  ==========================================  ========================
+func    ``test_mode`` 0, ``scan_en`` 0,             clk, axi_clk, tck
+        ``bist_select`` 0
+shift   ``test_mode`` 1, ``scan_en`` 1, clock-gate  tck at every register
+        test enables 1
+bist    ``test_mode`` 0, ``scan_en`` 0,             clk, axi_clk, tck
+        ``bist_select`` 1
+======  ==========================================  ========================
+
+9 Test
+======
+
+9.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register whose
+capture value is 0101. TDO changes on the falling edge of tck.
+
+============  =======  ======  ============================================
+Instruction   Code     DR      Function
+============  =======  ======  ============================================
+IDCODE        0001     32      0x1535_8001; selected after Test-Logic-Reset
+MBIST         1000     1       Update-DR with 1 starts BIST in every engine
+MBIST_STATUS  1001     18      0 running, 8:1 done, 16:9 fail, 17 rejected
+BYPASS        1111     1       every other code too
+============  =======  ======  ============================================
+
+9.2 Memory BIST
+---------------
+
+Each engine runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) on its four macros at core clock, with all-zero and
+all-one words. The sequencer starts every engine at once. A start while
+``run`` is 1 or ``idle`` is 0 is refused and sets ``bist_rejected``.
+While BIST runs the track readies are low. ``done`` rises per engine at
+the end, and ``fail`` with it if any read differed.
+
+9.3 Scan
+--------
+
+Scan is full, but for the TAP's own flip-flops and the AXI reset
+synchronizer. The top has four chains of its own and each engine four,
+36 in all on ``scan_in[35:0]`` and ``scan_out[35:0]``. Engine e uses
+bits 4e to 4e+3, and the top bits 32 to 35.
+
+10 Hit bus
+==========
+
+``hit_out`` is ``hit_in`` delayed by exactly three clk cycles, through
+three register stages with no reset and no enable.
