@@ -1,0 +1,243 @@
+// ====================================================================
+// svx_request_merger.sv: engine request streams onto one port
+// ====================================================================
+
+module svx_request_merger
+  import svx_pkg::*;
+#(
+  parameter int FIRST = 0,
+  parameter int COUNT = MERGER_A_SIZE
+) (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     framing_clear,
+
+  // engine requests, all engines; only FIRST to FIRST+COUNT-1 are read
+  input  logic [NUM_ENGINES-1:0]                   eng_req_valid,
+  input  logic [NUM_ENGINES-1:0][REQUEST_BITS-1:0] eng_req_data,
+  output logic [NUM_ENGINES-1:0]                   eng_req_ready,
+
+  // request port
+  output logic                                     req_valid,
+  input  logic                                     req_ready,
+  output logic [REQUEST_BITS-1:0]                  req_data,
+  output logic                                     request_sent
+);
+
+  localparam int INDEX_BITS = (COUNT > 1) ? $clog2(COUNT) : 1;
+
+  // ------------------------------------------------------------------
+  // Engine words
+  // ------------------------------------------------------------------
+
+  logic [COUNT-1:0]                   own_valid;
+  logic [COUNT-1:0][REQUEST_BITS-1:0] own_data;
+
+  always_comb begin
+    for (int p = 0; p < COUNT; p++) begin
+      own_valid[p] = eng_req_valid[FIRST + p];
+      own_data[p]  = eng_req_data[FIRST + p];
+    end
+  end
+
+  // other merger's engines
+  logic unused_engines;
+  always_comb begin
+    unused_engines = 1'b0;
+    for (int e = 0; e < NUM_ENGINES; e++)
+      if ((e < FIRST) || (e >= FIRST + COUNT))
+        unused_engines = unused_engines ^ eng_req_valid[e] ^ (^eng_req_data[e]);
+  end
+
+  // ------------------------------------------------------------------
+  // Selection
+  // ------------------------------------------------------------------
+
+  logic [INDEX_BITS-1:0]   current_q;
+  logic                    hold_valid_q;
+  logic                    hold_final_q;
+  logic [REQUEST_BITS-1:1] hold_data_q;
+  logic                    closing_q;
+  logic [1:0]              out_count_q;
+  logic                    port_open_q;
+  logic [7:0]              port_tag_q;
+
+  logic                    out_space;
+  logic                    hold_free;
+  logic [COUNT-1:0]        consume;
+  logic                    accept;
+  logic                    accept_final;
+  logic [REQUEST_BITS-1:1] accept_data;
+  logic                    finish_empty;
+  logic [7:0]              finish_tag;
+  logic [INDEX_BITS-1:0]   next_current;
+
+  // Output space depends on registers only, so the engines' ready does
+  // not wait for the port's ready.
+  assign out_space = out_count_q != 2'd2;
+  assign hold_free = !hold_valid_q || out_space;
+
+  // From the current engine on, empty last words are skipped in the
+  // same cycle, and the first engine with a request word or no word
+  // ends the scan.
+  always_comb begin
+    logic stop;
+    stop         = closing_q || !rst_n;
+    consume      = '0;
+    accept       = 1'b0;
+    accept_final = 1'b0;
+    accept_data  = '0;
+    finish_empty = 1'b0;
+    finish_tag   = '0;
+    next_current = current_q;
+    for (int p = 0; p < COUNT; p++) begin
+      if (!stop && (p >= int'(current_q))) begin
+        if (!own_valid[p]) begin
+          stop = 1'b1;
+        end else if (own_data[p][REQ_EMPTY]) begin
+          if (own_data[p][REQ_LAST] && (p == COUNT - 1)) begin
+            if (out_space && !(hold_valid_q && hold_final_q)) begin
+              consume[p]   = 1'b1;
+              finish_empty = 1'b1;
+              finish_tag   = own_data[p][REQ_TAG +: 8];
+              next_current = '0;
+            end
+            stop = 1'b1;
+          end else begin
+            consume[p] = 1'b1;
+            if (own_data[p][REQ_LAST])
+              next_current = INDEX_BITS'(p + 1);
+            else
+              stop = 1'b1;
+          end
+        end else begin
+          if (hold_free) begin
+            consume[p]   = 1'b1;
+            accept       = 1'b1;
+            accept_data  = own_data[p][REQUEST_BITS-1:1];
+            accept_final = own_data[p][REQ_LAST] && (p == COUNT - 1);
+            if (own_data[p][REQ_LAST])
+              next_current = (p == COUNT - 1) ? '0 : INDEX_BITS'(p + 1);
+          end
+          stop = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    eng_req_ready = '0;
+    for (int p = 0; p < COUNT; p++)
+      eng_req_ready[FIRST + p] = consume[p];
+  end
+
+  // ------------------------------------------------------------------
+  // Held word
+  // ------------------------------------------------------------------
+
+  // The newest request word is held back until the next one arrives or
+  // the event ends, because only then is it known whether it is last.
+  logic                    hold_out;
+  logic                    push;
+  logic [REQUEST_BITS-1:0] push_data;
+
+  assign hold_out = hold_valid_q && (accept || finish_empty || (hold_final_q && out_space));
+  assign push     = closing_q ? (rst_n && out_space) : (hold_out || finish_empty);
+
+  always_comb begin
+    if (closing_q)
+      push_data = {{(REQUEST_BITS - REQ_TAG - 8){1'b0}}, port_tag_q, 1'b1, 1'b1};
+    else if (hold_out)
+      push_data = {hold_data_q, hold_final_q || finish_empty};
+    else
+      push_data = {{(REQUEST_BITS - REQ_TAG - 8){1'b0}}, finish_tag, 1'b1, 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_q    <= '0;
+      hold_valid_q <= 1'b0;
+      hold_final_q <= 1'b0;
+      hold_data_q  <= '0;
+    end else begin
+      current_q <= next_current;
+      if (accept) begin
+        hold_valid_q <= 1'b1;
+        hold_final_q <= accept_final;
+        hold_data_q  <= accept_data;
+      end else if (hold_out) begin
+        hold_valid_q <= 1'b0;
+        hold_final_q <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output queue
+  // ------------------------------------------------------------------
+
+  // Two entries, with the head driving the port straight from flops.
+  logic [REQUEST_BITS-1:0] head_q;
+  logic [REQUEST_BITS-1:0] second_q;
+  logic                    pop;
+
+  assign req_valid = (out_count_q != 2'd0) && rst_n;
+  assign req_data  = head_q;
+  assign pop       = req_valid && req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count_q <= '0;
+      head_q      <= '0;
+      second_q    <= '0;
+    end else begin
+      out_count_q <= out_count_q + {1'b0, push} - {1'b0, pop};
+      if (pop) begin
+        if (out_count_q == 2'd2)
+          head_q <= second_q;
+        else if (push)
+          head_q <= push_data;
+      end else if (push) begin
+        if (out_count_q == 2'd0)
+          head_q <= push_data;
+        else
+          second_q <= push_data;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Port framing
+  // ------------------------------------------------------------------
+
+  // Open flag and tag survive a core reset alone. An event left open on
+  // the port is closed by an empty last word before anything else.
+  logic sent_q;
+
+  always_ff @(posedge clk) begin
+    if (framing_clear) begin
+      port_open_q <= 1'b0;
+      port_tag_q  <= '0;
+    end else if (pop) begin
+      port_open_q <= !head_q[REQ_LAST];
+      port_tag_q  <= head_q[REQ_TAG +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      closing_q <= port_open_q && !framing_clear;
+    else if (push)
+      closing_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sent_q <= 1'b0;
+    else
+      sent_q <= pop && !head_q[REQ_EMPTY];
+  end
+
+  assign request_sent = sent_q;
+
+endmodule
