@@ -1,0 +1,194 @@
+# ====================================================================
+# floorplan.tcl: engine outline, macros, pins, taps and grid
+# ====================================================================
+
+set design_name svx_engine
+source [file join [file dirname [info script]] .. common.tcl]
+
+# --------------------------------------------------------------------
+# Netlist
+# --------------------------------------------------------------------
+
+read_physical
+read_timing
+read_verilog [setting SYNTH_NETLIST_FILES $repo_dir/build/synth/$design_name/$design_name.v]
+link_design $design_name
+load_constraints
+set_parasitic_layers
+set_dont_use $dont_use_cells
+
+# --------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------
+
+# Rows after macros and halos are sized for 53% at the start, with room
+# left for the clock tree, hold buffers and repair.
+#
+#   cells with scan flops                 3,200 um2
+#   row area at 53%          3,200 / 0.53 6,040 um2
+#   two fakeram7_128x64   2 x 16.72 x 21.60  722 um2
+#   two fakeregfile_128x64 2 x 8.36 x 33.60  562 um2
+#   halos, bank gaps, rows under 14 um      ~370 um2
+#   core                                   7,694 um2
+#
+# The core is 1,852 sites by 285 rows (100.008 x 76.950 um), with a
+# margin of two rows all round for the end caps and the port wiring.
+set core_margin 0.540
+set core_width  [expr {1852 * $site_width}]
+set core_height [expr {285 * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan \
+  -site      $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$core_margin + $core_width}] \
+                   [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# --------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc find_macro {master_name pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name &&
+        [string match -nocase $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_name matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# The macros' pins lie on the left edge on M4, so an origin on the 48 nm
+# M4 grid keeps them on tracks. Macros flush with the north edge are
+# pulled down to that grid.
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc place_engine_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+set core_top    [expr {$core_margin + $core_height}]
+set pin_grid    0.048
+
+set geometry   [find_macro fakeram7_128x64 *geo*]
+set scattering [find_macro fakeram7_128x64 *scat*]
+set banks      [list [find_macro fakeregfile_128x64 *bank0*] [find_macro fakeregfile_128x64 *bank1*]]
+
+# halos around every macro
+set halo_x 1.080
+set halo_y 0.540
+
+# Merge banks at the port edge with their pins facing west into the
+# datapath. The gap to the east edge carries the port wiring past them,
+# and its rows, being under 14 um, are dropped by the tap step.
+set bank_gap    5.000
+set bank_width  8.360
+set bank_height 33.600
+set bank_x      [snap_down [expr {$core_right - $bank_gap - $bank_width}] $site_width]
+place_engine_macro [lindex $banks 0] $bank_x \
+  [snap_down [expr {$core_top - $bank_height}] $pin_grid] R0
+place_engine_macro [lindex $banks 1] $bank_x \
+  [expr {ceil($core_bottom / $pin_grid) * $pin_grid}] R0
+
+# Scattering table on the north edge, near the issue logic at the middle
+# of the port edge. It keeps 16 um of rows to the bank, so those rows
+# get taps and the bank's pins room for hold buffers.
+set ram_width  16.720
+set ram_height 21.600
+set scattering_x [snap_down [expr {$bank_x - $halo_x - 16.0 - $halo_x - $ram_width}] $site_width]
+place_engine_macro $scattering $scattering_x \
+  [snap_down [expr {$core_top - $ram_height}] $pin_grid] R0
+
+# Geometry table on the south edge, mid-way along the pipeline, mirrored
+# so that its pins face east to the range and merge logic.
+set geometry_x [snap_down 30.0 $site_width]
+place_engine_macro $geometry $geometry_x \
+  [expr {ceil($core_bottom / $pin_grid) * $pin_grid}] MY
+
+# --------------------------------------------------------------------
+# Rows, halos and taps
+# --------------------------------------------------------------------
+
+# Rows under 14 um beside a macro would get no tap on ASAP7, so the tap
+# step drops them.
+tapcell \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -distance       25 \
+  -halo_width_x   $halo_x \
+  -halo_width_y   $halo_y \
+  -row_min_width  14
+
+set unit [$block getDbUnitsPerMicron]
+foreach inst [list {*}$banks $scattering $geometry] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($halo_x * $unit)}] [expr {[$box yMin] - round($halo_y * $unit)}] \
+    [expr {[$box xMax] + round($halo_x * $unit)}] [expr {[$box yMax] + round($halo_y * $unit)}]
+}
+
+# --------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M6 straps are the engine's supply pins. The top's M7 power columns
+# cross them and drop vias at every crossing of their own net.
+define_pdn_grid -name engine_grid -voltage_domains CORE -pins M6
+add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid engine_grid -layer M5 -width 0.120 -spacing 0.072 \
+  -pitch 4.320 -offset 1.500
+add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 \
+  -pitch 4.320 -offset 1.000
+add_pdn_connect -grid engine_grid -layers {M1 M2}
+add_pdn_connect -grid engine_grid -layers {M2 M5}
+add_pdn_connect -grid engine_grid -layers {M5 M6}
+
+# The macros draw most of the engine's current through their M4 supply
+# pins, so denser M5 straps run over them than over the cells.
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro \
+  -cells $macro_masters -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.300
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
+
+pdngen
+
+# --------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------
+
+# Every port is on the east edge, which faces the top's spine in the
+# west column and is mirrored to face it in the east column.
+set_io_pin_constraint -direction input  -region right:*
+set_io_pin_constraint -direction output -region right:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0 -min_distance 2 \
+  -min_distance_in_tracks
+
+# --------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------
+
+report_design_area
+save_stage 1_floorplan

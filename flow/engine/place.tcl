@@ -1,0 +1,50 @@
+# ====================================================================
+# place.tcl: engine placement, scan stitching and first timing
+# ====================================================================
+
+set design_name svx_engine
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+
+load_stage 2_scan
+load_constraints
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+set place_density 0.65
+
+# --------------------------------------------------------------------
+# First placement and stitching
+# --------------------------------------------------------------------
+
+global_placement -skip_io -density $place_density
+
+stitch_scan_chains 0 4 east 5.0 {} $hold_buffer
+
+# --------------------------------------------------------------------
+# Placement with the chains
+# --------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan_en and the resets reach every flop, so a fanout limit gives them
+# buffer trees here, ahead of the clock tree.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# --------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 3_place
+
+global_route -allow_congestion -congestion_report_file $reports_dir/3_place_congestion.rpt
+report_design_area
+
+save_stage 3_place

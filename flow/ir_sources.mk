@@ -1,0 +1,20 @@
+# ====================================================================
+# ir_sources.mk: sign-off feed points from the top floorplan
+# ====================================================================
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PD_DIR      ?= $(PROJECT_DIR)/build/pd
+PYTHON      ?= python3
+
+IR_SOURCES  := $(PROJECT_DIR)/scripts/ir_sources.py
+
+# Bumps over the top's M9 landings
+$(PD_DIR)/svx_top/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(IR_SOURCES)
+	$(PYTHON) $(IR_SOURCES) top $< -o $@
+
+# Engine feed points where the top's via stacks land on its M6 straps
+$(PD_DIR)/svx_engine/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(IR_SOURCES)
+	$(PYTHON) $(IR_SOURCES) engine $< -o $@
+
+.PHONY: ir-sources
+ir-sources: $(PD_DIR)/svx_top/ir_sources.toml $(PD_DIR)/svx_engine/ir_sources.toml

@@ -1,0 +1,316 @@
+# ====================================================================
+# floorplan.tcl: top outline, engines, spine, bumps and grid
+# ====================================================================
+
+set design_name svx_top
+source [file join [file dirname [info script]] .. common.tcl]
+
+set engine_dir [setting ENGINE_RESULTS_DIR $repo_dir/build/pd/svx_engine]
+lappend extra_lefs $engine_dir/svx_engine.lef
+lappend extra_libs $engine_dir/svx_engine_slow.lib
+
+# --------------------------------------------------------------------
+# Netlist
+# --------------------------------------------------------------------
+
+read_physical
+read_timing
+read_verilog [setting SYNTH_NETLIST_FILES $repo_dir/build/synth/$design_name/$design_name.v]
+link_design $design_name
+load_constraints
+set_parasitic_layers
+set_dont_use $dont_use_cells
+
+# --------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set engine_master [[ord::get_db] findMaster svx_engine]
+set engine_width  [expr {double([$engine_master getWidth]) / $unit}]
+set engine_height [expr {double([$engine_master getHeight]) / $unit}]
+
+# Two columns of four engines around a spine of 48 um, 2.9 um from the
+# die's east and west edges, with channels under 12 um. For the planned
+# engine of 101.088 x 78.030 um this gives
+#
+#   width   2.916 + 101.088 + 48.006 + 101.088 + 2.916   256.014 um (4,741 sites)
+#   height  6.336 + 3 x 89.664 + 78.030 + 6.552          359.910 um (1,333 rows)
+#
+# The engine pitch is kept on a 0.192 um grid, where the engine's M4 and
+# M6 pins meet the top's tracks, and leaves channels of 11.634 um.
+set edge_margin   2.916
+set spine_width   48.0
+set engine_bottom 6.336
+set top_margin    6.5
+set pin_grid      0.192
+set engine_pitch  [expr {ceil(($engine_height + 11.5) / $pin_grid) * $pin_grid}]
+set die_width     [expr {ceil((2 * ($edge_margin + $engine_width) + $spine_width) / $site_width) * $site_width}]
+set die_height    [expr {ceil(($engine_bottom + 3 * $engine_pitch + $engine_height + $top_margin) \
+                              / $row_height) * $row_height}]
+set core_margin   0.540
+
+initialize_floorplan \
+  -site      $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# --------------------------------------------------------------------
+# Engines
+# --------------------------------------------------------------------
+
+# Engines 0 to 3 feed request port 0 and fill the west column from the
+# south. Engines 4 to 7 fill the east column, mirrored so that their port
+# edges face the spine as well.
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "svx_engine"} {
+    if {![regexp {g_engine\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      error "engine [$inst getName] has no index"
+    }
+    lappend engines [list $index $inst]
+  }
+}
+if {[llength $engines] != 8} {
+  error "expected 8 engines, found [llength $engines]"
+}
+
+set west_x [expr {$edge_margin}]
+set east_x [expr {$die_width - $edge_margin - $engine_width}]
+foreach entry [lsort -integer -index 0 $engines] {
+  lassign $entry index inst
+  set row [expr {$index % 4}]
+  set y [expr {$engine_bottom + $row * $engine_pitch}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY -exact
+  }
+  $inst setPlacementStatus LOCKED
+}
+
+set spine_left   [expr {$west_x + $engine_width}]
+set spine_right  $east_x
+set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
+set channel_low  [expr {$engine_bottom + $engine_height + $engine_pitch}]
+set channel_high [expr {$engine_bottom + 2 * $engine_pitch}]
+
+# --------------------------------------------------------------------
+# Rows, halos and taps
+# --------------------------------------------------------------------
+
+set halo_x 1.080
+set halo_y 0.540
+tapcell \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -distance       25 \
+  -halo_width_x   $halo_x \
+  -halo_width_y   $halo_y \
+  -row_min_width  14
+
+foreach entry $engines {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($halo_x * $unit)}] [expr {[$box yMin] - round($halo_y * $unit)}] \
+    [expr {[$box xMax] + round($halo_x * $unit)}] [expr {[$box yMax] + round($halo_y * $unit)}]
+}
+
+# --------------------------------------------------------------------
+# Hit bus stages
+# --------------------------------------------------------------------
+
+# The stages are found from the ports, since their names depend on
+# synthesis. Each stage is fenced into a 40 um stretch of the spine, at
+# the north end, the middle and the south end.
+proc driven_flops {nets} {
+  set flops {}
+  set frontier $nets
+  set visited [dict create]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc flop_outputs {flops} {
+  set nets {}
+  foreach inst $flops {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set hit_nets [lmap bterm [$block getBTerms] {
+  expr {[string match "hit_in*" [$bterm getName]] ? [$bterm getNet] : [continue]}
+}]
+set stage_1 [driven_flops $hit_nets]
+set stage_2 [driven_flops [flop_outputs $stage_1]]
+set stage_3 [driven_flops [flop_outputs $stage_2]]
+puts "hit bus stages: [llength $stage_1] [llength $stage_2] [llength $stage_3] flops"
+
+set fence_height 40.0
+set fence_left   [expr {round(($spine_left + $halo_x) * $unit)}]
+set fence_right  [expr {round(($spine_right - $halo_x) * $unit)}]
+set fence_bottoms [list \
+  [expr {$die_height - $core_margin - $fence_height}] \
+  [expr {($die_height - $fence_height) / 2.0}] \
+  [expr {$core_margin + 8.0}]]
+foreach stage [list $stage_1 $stage_2 $stage_3] number {1 2 3} bottom $fence_bottoms {
+  set region [odb::dbRegion_create $block hit_stage_$number]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $fence_left [expr {round($bottom * $unit)}] \
+    $fence_right [expr {round(($bottom + $fence_height) * $unit)}]
+  set group [odb::dbGroup_create $region hit_stage_$number]
+  foreach inst $stage {
+    $group addInst $inst
+  }
+}
+
+# --------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top_grid -voltage_domains CORE
+add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 1.500
+add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 1.000
+
+# M7 power columns at fixed places. Over each engine they lie at the
+# same engine coordinates in both columns, one pair over the merge
+# banks. Over the spine they flank the hit bus bundle.
+set column_width  0.544
+set engine_columns {
+  VDD  9.500  VSS 13.500
+  VDD 25.500  VSS 29.500
+  VDD 41.500  VSS 45.500
+  VDD 57.500  VSS 61.500
+  VDD 73.500  VSS 77.500
+  VDD 89.000  VSS 93.500
+}
+set columns {}
+foreach {net x} $engine_columns {
+  lappend columns $net [expr {$west_x + $x}] $net [expr {$east_x + $engine_width - $x}]
+}
+lappend columns \
+  VDD [expr {$spine_centre - 13.0}] VSS [expr {$spine_centre - 10.5}] \
+  VSS [expr {$spine_centre + 10.5}] VDD [expr {$spine_centre + 13.0}]
+foreach {net x} $columns {
+  add_pdn_stripe -grid top_grid -layer M7 -width $column_width -nets $net -number_of_straps 1 \
+    -pitch $die_width -offset [expr {$x - $core_margin}]
+}
+
+# M8 and M9 cross many times between bumps. Under every bump column a
+# VDD strap runs 1.5 um west of the bump centre and a VSS strap 1.5 um
+# east of it.
+set bump_pitch  50.0
+set bump_offset 25.0
+set strap_pitch 12.5
+add_pdn_stripe -grid top_grid -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.000
+add_pdn_stripe -grid top_grid -layer M9 -width 1.600 -spacing 1.400 -pitch $strap_pitch \
+  -offset [expr {$bump_offset - 1.5 - $strap_pitch - $core_margin}] -starts_with POWER
+
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+add_pdn_connect -grid top_grid -layers {M5 M6}
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top_grid -layers {M7 M8}
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name engine_grid -voltage_domains CORE -macro -cells svx_engine \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid engine_grid -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# --------------------------------------------------------------------
+# Bump landings
+# --------------------------------------------------------------------
+
+# Bumps sit at 25 + 50k um from the lower-left corner, VDD where the row
+# and column indices add up to an even number. Under each one the strap
+# of its net widens away from the other net's strap to cover the pad.
+set pad_half 8.0
+set strap_gap 0.7
+set m9 [[ord::get_db_tech] findLayer M9]
+set landings 0
+for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
+  for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
+    set x [expr {$bump_offset + $column * $bump_pitch}]
+    set y [expr {$bump_offset + $row * $bump_pitch}]
+    if {($row + $column) % 2 == 0} {
+      set net [$block findNet VDD]
+      set x_low  [expr {$x - $pad_half}]
+      set x_high [expr {$x - $strap_gap}]
+    } else {
+      set net [$block findNet VSS]
+      set x_low  [expr {$x + $strap_gap}]
+      set x_high [expr {$x + $pad_half}]
+    }
+    set swire [lindex [$net getSWires] 0]
+    odb::dbSBox_create $swire $m9 \
+      [expr {round($x_low * $unit)}] [expr {round(($y - $pad_half) * $unit)}] \
+      [expr {round($x_high * $unit)}] [expr {round(($y + $pad_half) * $unit)}] STRIPE
+    incr landings
+  }
+}
+puts "bump landings: $landings"
+
+# --------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------
+
+# Track inputs enter through the middle west channel and requests leave
+# through the middle east channel. The hit bus enters over the north end
+# of the spine and leaves over its south end. Register port, TAP, scan,
+# clocks and resets are on the south edge, beside the register file.
+set channel_span "[format %.3f [expr {$channel_low + 0.5}]]-[format %.3f [expr {$channel_high - 0.5}]]"
+set spine_span   "[format %.3f [expr {$spine_left + 1.0}]]-[format %.3f [expr {$spine_right - 1.0}]]"
+set_io_pin_constraint -pin_names [get_ports {trk0_* trk1_*}] -region left:$channel_span
+set_io_pin_constraint -pin_names [get_ports {req0_* req1_*}] -region right:$channel_span
+set_io_pin_constraint -pin_names [get_ports hit_in*]  -region top:$spine_span
+set_io_pin_constraint -pin_names [get_ports hit_out*] -region bottom:$spine_span
+set_io_pin_constraint -pin_names [get_ports {s_axi_* axi_clk axi_rst_n tck tms tdi tdo trst_n
+                                             scan_* test_mode clk rst_n}] -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0 -min_distance 1 \
+  -min_distance_in_tracks
+
+# --------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------
+
+report_design_area
+save_stage 1_floorplan

@@ -1,0 +1,56 @@
+# ====================================================================
+# place.tcl: top placement, scan stitching and first timing
+# ====================================================================
+
+set design_name svx_top
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+
+set engine_dir [setting ENGINE_RESULTS_DIR $repo_dir/build/pd/svx_engine]
+lappend extra_libs $engine_dir/svx_engine_slow.lib
+
+load_stage 2_scan
+load_constraints
+
+# M8 and M9 carry power only, and M7 shares its tracks with the power
+# columns.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set place_density 0.60
+
+# --------------------------------------------------------------------
+# First placement and stitching
+# --------------------------------------------------------------------
+
+global_placement -skip_io -density $place_density
+
+# Four chains of the top's own flops on scan bits 32 to 35, starting and
+# ending at the south edge. No chain may end on a synchronizer's first
+# stage, since the scan output would then carry a crossing.
+stitch_scan_chains 32 4 south 6.0 {*first_stage*} $hold_buffer
+
+# --------------------------------------------------------------------
+# Placement with the chains
+# --------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# --------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 3_place
+
+global_route -allow_congestion -congestion_report_file $reports_dir/3_place_congestion.rpt
+report_design_area
+
+save_stage 3_place
