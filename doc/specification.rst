@@ -127,7 +127,7 @@ Entry    Bits       Field              Meaning
 0        15:0       ``sector_start``   first phi of the sector
 0        31:16      ``sector_width``   phi units in the sector
 0        34:32      ``sector_index``   sector field of the requests
-0        38:36      ``bin_shift``      log2 of the phi width of a module
+0        39:36      ``bin_shift``      log2 of the phi width of a module
 1+L      15:0       ``ka``             phi per curvature, layer L
 1+L      31:16      ``kb``             phi per d0
 1+L      47:32      ``kc``             phi per curvature times d0
@@ -336,8 +336,12 @@ An engine has a holding register for one track and an issue stage that
 issues layers 0 to 3 of a track on four consecutive edges. The holding
 register moves into the issue stage, with the second-order products,
 on the edge after the current track's layer 3 issues, or on the next
-edge when the issue stage is idle. It can be loaded on the same edge at
-which it moves. The issue stage never stalls.
+edge when the issue stage is idle. The engine takes a track only on an
+edge after which its holding register moves on the very next edge, so a
+track never waits in the holding register. It waits instead in the
+top's input register, where the age order of section 4.2 applies, which
+keeps the worst case to the 20 cycles of section 5.4. The issue stage
+never stalls.
 
 The engine gives the distributor three register outputs, valid for the
 next edge: whether it can take a track then, and whether it could take
@@ -536,8 +540,12 @@ core (``rst_n``)    Tracks, events and drains in flight are discarded.
                     event. Both track inputs then drop words up to and
                     including the last word of the newest event that
                     either input had opened, so that they resume at the
-                    same event. An AXI access in progress completes with
-                    SLVERR.
+                    same event. Tags are compared modulo 256: the newer
+                    of the two latest tags t0 and t1 is t0 when t0 - t1
+                    is 1 or 2, else t1. A stream that has sent nothing
+                    since the framing state was cleared drops as many
+                    events as the other had opened. An AXI access in
+                    progress completes with SLVERR.
 AXI (``axi_rst_n``) The AXI transaction in flight is dropped. The core, its
                     registers and the framing state keep running.
 TAP (``trst_n``)    The TAP goes to Test-Logic-Reset with IDCODE selected. A
@@ -617,3 +625,104 @@ bits 4e to 4e+3, and the top bits 32 to 35.
 
 ``hit_out`` is ``hit_in`` delayed by exactly three clk cycles, through
 three register stages with no reset and no enable.
+
+11 Floorplan
+============
+
+11.1 Engine
+-----------
+
+The engine is a rectangle with its port edge on the east side (west
+side for the mirrored copies). The port edge carries the track
+broadcast inputs and the request outputs, so the merge banks sit near
+it with a routing gap, their pins facing the datapath. The scattering
+table sits by the issue logic and the geometry table midway. Macros lie
+flush with the north and south edges, because rows under 14 um beside a
+macro get no taps.
+
+The table below gives the sizes the outline is derived from. The cell
+area is that of the first synthesis with scan flip-flops.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+macros                             2 x 16.72 x 21.60 um plus 2 x 8.36 x 33.60
+                                   um, 1,285 um2
+starting utilization               53% of the row area after macros and halos
+routing layers                     M1 to M6
+supply pins                        the M6 straps of VDD and VSS
+=================================  ==========================================
+
+11.2 Top
+--------
+
+The top is a rectangle. The engines stand in two columns of four, the
+east column mirrored about the y axis, so every port edge faces a
+centre spine. Plain channels between engines are at most 12 um wide.
+ASAP7's M7 is vertical and M6 horizontal, and over an engine the top
+has only M7, so nothing crosses a column horizontally except in the
+channels. The track inputs enter on the west edge and run through the
+middle west channel to the input stage at the spine's middle. The
+request outputs leave through the middle east channel. The hit bus
+enters over the spine's north end and leaves over its south end, with
+its three stages at the north end, the middle and the south end. The
+register file, TAP, BIST sequencer and test clock muxes sit at the south
+end by their pins.
+
+At its middle the spine carries about 1,250 vertical wires: the hit bus
+(320), the track broadcast (2 x 88 payload plus controls per engine
+row), four engines' requests and the table and control signals. At half
+of the M3, M5 and M7 tracks this needs about 40 um, and a spine of 48 um
+leaves room for the power columns.
+
+11.3 Clock distribution
+-----------------------
+
+clk enters at the south end and is distributed up the spine to the
+eight engines' clock pins and to the spine's registers. Sign-off holds
+every register on a port path within 5% of the period of the mean clock
+arrival at every corner. Those registers lie from the north end to the
+south end of the die, so the tree balances the hit bus's first and last
+stages, the input stage and the request registers against one another
+and against the engines' insertion delay. The SRAM clock pins hang on
+the register tree. Each tree root has a test clock mux that selects tck
+in shift mode.
+
+12 Power grid
+=============
+
+The bump array has a 50 um pitch over the whole footprint, with centres
+at 25 um plus multiples of 50 um from the die's lower-left corner. VDD
+bumps sit where the row and column indices sum to an even number and
+VSS bumps where they sum to an odd number, so each rail's nearest bumps
+are 70.7 um apart.
+
+The top's M9 (vertical) and M8 (horizontal) straps of each net run at a
+pitch well below the bump pitch, so that the two layers of a net cross
+many times between bumps, and each bump lands on a widened M9 strap of
+its net. M7 carries power only in vertical columns at fixed x positions,
+and every via stack from M8 down to M6 sits on one, so the stacks take
+no M7 track outside the columns. Over the spine the columns sit at the
+edges of the hit-bus bundle. A column of each net runs over each pair of
+merge banks, because the banks draw the densest current (4 mW in
+281 um2). The engine's grid is M1 and M2 rails, M5 straps (also across
+the macros' M4 supply pins) and M6 straps, and its supply pins are its
+M6 straps. The M6 strap pitch is set so that every M7 column crosses
+straps of both nets.
+
+Static drop is linear in current, so the requirement of 3% at 1.25
+times peak power is 2.4% at peak power. The levels' drops add, and the
+limit is shared out as below.
+
+===========  ====================  ==========================================
+Level        Limit at peak power   Fed from
+===========  ====================  ==========================================
+svx_top      1.9%                  points over each bump's pad footprint on
+                                   its M9 strap, generated from the outline
+svx_engine   0.5%                  the points on its M6 straps where the
+                                   top's via stacks land
+===========  ====================  ==========================================
+
+Memory power is 2.5 mW per 1RW and 4 mW per 1R1W macro at full rate.
+Timing and power that depend on a macro rest on typical-only Liberty and
+are estimates.

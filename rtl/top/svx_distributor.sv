@@ -23,8 +23,6 @@ module svx_distributor
   input  logic                          bist_busy,
 
   // engines
-  input  logic [NUM_ENGINES-1:0]        eng_ready,
-  input  logic [NUM_ENGINES-1:0]        eng_ready_after_take,
   input  logic [NUM_ENGINES-1:0]        eng_ready_after_idle,
   input  logic [NUM_ENGINES-1:0][1:0]   eng_release,
   input  logic [NUM_ENGINES-1:0]        eng_idle,
@@ -76,11 +74,9 @@ module svx_distributor
     end
   end
 
-  // Reserved word bits are ignored. The plain engine ready is not read
-  // because the two predictions give the same slot a cycle earlier.
+  // reserved word bits
   logic unused_inputs;
-  assign unused_inputs = ^{trk0_data[TRACK_BITS-1:TRK_COT+16], trk1_data[TRACK_BITS-1:TRK_COT+16],
-                           eng_ready};
+  assign unused_inputs = ^{trk0_data[TRACK_BITS-1:TRK_COT+16], trk1_data[TRACK_BITS-1:TRK_COT+16]};
 
   // ------------------------------------------------------------------
   // Sectors and events
@@ -157,10 +153,11 @@ module svx_distributor
     end
   end
 
-  // engine slot on the next edge
+  // Engine slot on the next edge. An engine that takes a track on this
+  // edge can never take another on the next one.
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++)
-      available[e] = take_q[e] ? eng_ready_after_take[e] : eng_ready_after_idle[e];
+      available[e] = !take_q[e] && eng_ready_after_idle[e];
   end
 
   // ------------------------------------------------------------------
