@@ -1,0 +1,126 @@
+# ====================================================================
+# tools.mk: synthesis, equivalence and simulation rules
+# ====================================================================
+
+TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOOLS_DIR)/..)
+
+# --------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------
+
+GATESYN      ?= gatesyn
+EQCHECK      ?= eqcheck
+POPPY        ?= poppy
+
+TOOL_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR    ?= $(PROJECT_DIR)/build/synth
+
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# Synthesis mixes the three flavors by slack and leakage. SLVT must stay
+# at or below 35% of the standard cells for the leakage budget, which
+# each run checks.
+VT_FLAVORS   := LVT RVT SLVT
+SLVT_LIMIT   ?= 35
+
+# The first library sets ps and fF. The SRAM views, in ns and pF, come
+# last.
+LIBERTY      := $(foreach vt,$(VT_FLAVORS), \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+                $(LIB_DIR)/fakeram7_128x64.lib \
+                $(LIB_DIR)/fakeregfile_128x64.lib
+
+RTL_COMMON   := $(PROJECT_DIR)/rtl/svx_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)
+RTL_ENGINE   := $(wildcard $(PROJECT_DIR)/rtl/engine/*.sv)
+RTL_TOP      := $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+# One run for each level. The top instantiates svx_engine as a black
+# box, so its netlist holds the eight partitions as instances.
+define run_synthesis
+	@echo "synthesis of $(1) in $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/in
+	@SYNTH_LIBERTY="$(strip $(LIBERTY))" $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	@awk '$$NF ~ /_ASAP7_75t_(L|R|SL)$$/ { cells += $$1; if ($$NF ~ /_SL$$/) slvt += $$1 } \
+	     END { share = cells ? 100 * slvt / cells : 100; \
+	           printf "SLVT %d of %d cells, %.1f%%\n", slvt, cells, share; exit share > $(SLVT_LIMIT) }' \
+	  $(@D)/cells.txt || { mv $@ $@.rejected; exit 1; }
+endef
+
+$(SYNTH_DIR)/svx_engine/svx_engine.v: $(RTL_COMMON) $(RTL_ENGINE) $(wildcard $(PROJECT_DIR)/constraints/svx_engine.*.sdc) $(TOOLS_DIR)/synth.tcl
+	$(call run_synthesis,svx_engine)
+
+$(SYNTH_DIR)/svx_top/svx_top.v: $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP) $(wildcard $(PROJECT_DIR)/constraints/svx_top.*.sdc) $(TOOLS_DIR)/synth.tcl
+	$(call run_synthesis,svx_top)
+
+.PHONY: synth synth-engine synth-top
+synth: synth-engine synth-top
+synth-engine: $(SYNTH_DIR)/svx_engine/svx_engine.v
+synth-top: $(SYNTH_DIR)/svx_top/svx_top.v
+
+# --------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working
+# folder, so it runs in the real build folder with the inputs in in/.
+comma        := ,
+empty        :=
+space        := $(empty) $(empty)
+LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(strip $(LIBERTY)))
+
+.PHONY: equivalence-engine
+equivalence-engine: $(SYNTH_DIR)/svx_engine/svx_engine.v
+	@cd $(realpath $(SYNTH_DIR)/svx_engine) \
+	  && sed -e 's|@LIBERTY@|$(LIBERTY_LIST)|' \
+	         $(TOOLS_DIR)/svx_engine.eqcheck.yaml > job.yaml \
+	  && $(EQCHECK) --config job.yaml
+
+# --------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------
+
+TB_PACKAGES  := svx_tb_pkg svx_tb_random_pkg svx_tb_model_pkg svx_tb_generator_pkg
+SIM_FILES    ?= $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP) \
+                $(wildcard $(PROJECT_DIR)/models/*.sv) \
+                $(foreach package,$(TB_PACKAGES),$(PROJECT_DIR)/tb/$(package).sv) \
+                $(filter-out %_pkg.sv,$(wildcard $(PROJECT_DIR)/tb/*.sv))
+SIM_TOP      ?= svx_tb
+SIM_SEED     ?= 1
+SIM_ARGS     ?=
+
+.PHONY: sim
+sim:
+	$(POPPY) sim $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(TOOL_THREADS) $(SIM_ARGS)
+
+# --------------------------------------------------------------------
+# Timing of the synthesized netlists
+# --------------------------------------------------------------------
+
+LAYPNR       ?= laypnr
+MODES        := func shift bist
+
+$(SYNTH_DIR)/svx_engine/timing.%.txt: $(SYNTH_DIR)/svx_engine/svx_engine.v $(PROJECT_DIR)/constraints/svx_engine.%.sdc
+	@echo "timing of svx_engine, $* mode"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBERTY="$(strip $(LIBERTY))" TIMING_TOP=svx_engine TIMING_MODE=$* TIMING_NETLISTS="$<" \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(TOOLS_DIR)/synth_timing.tcl > $@
+
+$(SYNTH_DIR)/svx_top/timing.%.txt: $(SYNTH_DIR)/svx_top/svx_top.v $(SYNTH_DIR)/svx_engine/svx_engine.v $(PROJECT_DIR)/constraints/svx_top.%.sdc
+	@echo "timing of svx_top, $* mode"
+	@PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBERTY="$(strip $(LIBERTY))" TIMING_TOP=svx_top TIMING_MODE=$* \
+	  TIMING_NETLISTS="$(SYNTH_DIR)/svx_engine/svx_engine.v $(SYNTH_DIR)/svx_top/svx_top.v" \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(TOOLS_DIR)/synth_timing.tcl > $@
+
+.PHONY: timing-synth
+timing-synth: $(foreach level,svx_engine svx_top,$(foreach mode,$(MODES),$(SYNTH_DIR)/$(level)/timing.$(mode).txt))
