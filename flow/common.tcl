@@ -22,7 +22,9 @@ set results_dir [setting RESULTS_DIR $repo_dir/build/pd/$design_name]
 set reports_dir [setting REPORTS_DIR $results_dir/reports]
 file mkdir $results_dir $reports_dir
 
-set_thread_count [setting NUM_CORES 4]
+# Placement and repair results depend on the thread count, so it is
+# fixed for repeatable runs.
+set_thread_count 4
 
 # --------------------------------------------------------------------
 # Technology and cells
@@ -130,7 +132,11 @@ proc report_stage {name} {
   report_tns -digits 1 >> $file
   report_wns -digits 1 >> $file
   report_design_area >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
   report_tns -digits 1
   report_wns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
   report_design_area
 }

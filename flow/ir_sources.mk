@@ -13,8 +13,8 @@ $(PD_DIR)/svx_top/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(IR_SOURCE
 	$(PYTHON) $(IR_SOURCES) top $< -o $@
 
 # Engine feed points where the top's via stacks land on its M6 straps
-$(PD_DIR)/svx_engine/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(IR_SOURCES)
-	$(PYTHON) $(IR_SOURCES) engine $< -o $@
+$(PD_DIR)/svx_engine/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(PD_DIR)/svx_engine/svx_engine.lef $(IR_SOURCES)
+	$(PYTHON) $(IR_SOURCES) engine $< --engine-lef $(PD_DIR)/svx_engine/svx_engine.lef -o $@
 
 .PHONY: ir-sources
 ir-sources: $(PD_DIR)/svx_top/ir_sources.toml $(PD_DIR)/svx_engine/ir_sources.toml

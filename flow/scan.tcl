@@ -94,6 +94,7 @@ proc swap_scan_flops {exclude_patterns} {
       continue
     }
     set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    set group [$inst getGroup]
     set connections {}
     foreach pin {D CLK QN} {
       lappend connections $pin [[$inst findITerm $pin] getNet]
@@ -106,6 +107,11 @@ proc swap_scan_flops {exclude_patterns} {
       }
     }
     [$scan_inst findITerm SE] connect $scan_enable
+
+    # The new instance would otherwise fall out of its floorplan fence.
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     incr swapped
   }
   puts "scan: $swapped flops swapped, [llength $kept] sequential cells kept"

@@ -102,8 +102,7 @@ def main():
     parser.add_argument("level", choices=("top", "engine"))
     parser.add_argument("top_def", type=Path, help="the top's floorplan or placed DEF")
     parser.add_argument("-o", "--output", type=Path, required=True)
-    parser.add_argument("--engine-width", type=float, default=101.088)
-    parser.add_argument("--engine-height", type=float, default=78.03)
+    parser.add_argument("--engine-lef", type=Path, help="the engine's abstract, for its outline")
     args = parser.parse_args()
 
     die, nets, components = read_def(args.top_def)
@@ -111,7 +110,12 @@ def main():
         sources = top_sources(die, nets)
         layer_note = "M9 landings"
     else:
-        sources = engine_sources(nets, components, args.engine_width, args.engine_height)
+        if not args.engine_lef:
+            sys.exit("the engine level needs --engine-lef")
+        size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", args.engine_lef.read_text(), re.M)
+        if not size:
+            sys.exit(f"no SIZE in {args.engine_lef}")
+        sources = engine_sources(nets, components, float(size.group(1)), float(size.group(2)))
         layer_note = "V6 landings of copy 0"
 
     # Every top point must lie on a shape of its own net, so that the

@@ -21,23 +21,64 @@ set_dont_use $dont_use_cells
 # Outline
 # --------------------------------------------------------------------
 
-# Rows after macros and halos are sized for 53% at the start, with room
-# left for the clock tree, hold buffers and repair.
-#
-#   cells with scan flops                 3,200 um2
-#   row area at 53%          3,200 / 0.53 6,040 um2
-#   two fakeram7_128x64   2 x 16.72 x 21.60  722 um2
-#   two fakeregfile_128x64 2 x 8.36 x 33.60  562 um2
-#   halos, bank gaps, rows under 14 um      ~370 um2
-#   core                                   7,694 um2
-#
-# The core is 1,852 sites by 285 rows (100.008 x 76.950 um), with a
-# margin of two rows all round for the end caps and the port wiring.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set unit  [$block getDbUnitsPerMicron]
+
+# Standard cell area as it will stand after the scan swap, in which every
+# DFFHQN takes the area of its SDFH twin. Taps and end caps are not
+# counted, as in the utilization of the rows.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] ||
+      [$master getType] in {CORE_WELLTAP CORE_ENDCAP CORE_SPACER}} {
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size flavour]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($unit * $unit)}]
+}
+
+# Rows lost to each macro are its keep-out rounded up to whole rows. A
+# merge bank also loses the short rows of its gap to the east edge.
+set halo_x      1.080
+set halo_y      0.540
+set bank_gap    5.000
+set ram_master  [$db findMaster fakeram7_128x64]
+set bank_master [$db findMaster fakeregfile_128x64]
+
+proc keep_out {master} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set width  [expr {double([$master getWidth]) / $unit + 2 * $::halo_x}]
+  set height [expr {double([$master getHeight]) / $unit + $::halo_y}]
+  return [list $width [expr {ceil($height / $::row_height - 1e-6) * $::row_height}]]
+}
+
+lassign [keep_out $ram_master]  ram_keep_width  ram_keep_height
+lassign [keep_out $bank_master] bank_keep_width bank_keep_height
+set macro_loss [expr {2 * $ram_keep_width * $ram_keep_height
+                      + 2 * ($bank_keep_width + $bank_gap - $halo_x) * $bank_keep_height}]
+
+# The height of 285 rows stacks both banks with a routing gap between
+# them. The width then follows from 53% utilization of what the macros
+# leave, with a margin of two rows all round for the end caps and the
+# port wiring.
+set utilization 0.53
+set core_rows   285
 set core_margin 0.540
-set core_width  [expr {1852 * $site_width}]
-set core_height [expr {285 * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
+set row_area    [expr {$cell_area / $utilization}]
+set core_sites  [expr {int(ceil(($row_area + $macro_loss) / $core_height / $site_width))}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+
+puts [format "outline: cells %.1f um2 with scan flops, rows %.1f um2 at %.0f%%, macros take %.1f um2" \
+  $cell_area $row_area [expr {100 * $utilization}] $macro_loss]
+puts [format "outline: core %d sites by %d rows (%.3f x %.3f um), die %.3f x %.3f um" \
+  $core_sites $core_rows $core_width $core_height $die_width $die_height]
 
 initialize_floorplan \
   -site      $site_name \
@@ -50,8 +91,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 # --------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------
-
-set block [ord::get_db_block]
 
 proc find_macro {master_name pattern} {
   set found {}
@@ -90,14 +129,9 @@ set geometry   [find_macro fakeram7_128x64 *geo*]
 set scattering [find_macro fakeram7_128x64 *scat*]
 set banks      [list [find_macro fakeregfile_128x64 *bank0*] [find_macro fakeregfile_128x64 *bank1*]]
 
-# halos around every macro
-set halo_x 1.080
-set halo_y 0.540
-
 # Merge banks at the port edge with their pins facing west into the
 # datapath. The gap to the east edge carries the port wiring past them,
 # and its rows, being under 14 um, are dropped by the tap step.
-set bank_gap    5.000
 set bank_width  8.360
 set bank_height 33.600
 set bank_x      [snap_down [expr {$core_right - $bank_gap - $bank_width}] $site_width]
@@ -135,7 +169,6 @@ tapcell \
   -halo_width_y   $halo_y \
   -row_min_width  14
 
-set unit [$block getDbUnitsPerMicron]
 foreach inst [list {*}$banks $scattering $geometry] {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
@@ -189,6 +222,16 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0 -min_dista
 # --------------------------------------------------------------------
 # Results
 # --------------------------------------------------------------------
+
+# Utilization of the rows as the placement starts, with the scan flops'
+# area already counted
+set rows_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set rows_area [expr {$rows_area + double([$box dx]) * [$box dy] / ($unit * $unit)}]
+}
+puts [format "outline: %.1f um2 of rows, starting utilization %.1f%%" \
+  $rows_area [expr {100 * $cell_area / $rows_area}]]
 
 report_design_area
 save_stage 1_floorplan

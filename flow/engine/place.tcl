@@ -27,11 +27,17 @@ stitch_scan_chains 0 4 east 5.0 {} $hold_buffer
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
 # scan_en and the resets reach every flop, so a fanout limit gives them
 # buffer trees here, ahead of the clock tree.
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
+
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring

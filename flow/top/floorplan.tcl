@@ -32,10 +32,10 @@ set engine_width  [expr {double([$engine_master getWidth]) / $unit}]
 set engine_height [expr {double([$engine_master getHeight]) / $unit}]
 
 # Two columns of four engines around a spine of 48 um, 2.9 um from the
-# die's east and west edges, with channels under 12 um. For the planned
-# engine of 101.088 x 78.030 um this gives
+# die's east and west edges, with channels under 12 um. For the engine
+# of 87.264 x 78.030 um this gives
 #
-#   width   2.916 + 101.088 + 48.006 + 101.088 + 2.916   256.014 um (4,741 sites)
+#   width   2.916 + 87.264 + 48.006 + 87.264 + 2.916     228.366 um (4,229 sites)
 #   height  6.336 + 3 x 89.664 + 78.030 + 6.552          359.910 um (1,333 rows)
 #
 # The engine pitch is kept on a 0.192 um grid, where the engine's M4 and
@@ -176,9 +176,13 @@ set stage_2 [driven_flops [flop_outputs $stage_1]]
 set stage_3 [driven_flops [flop_outputs $stage_2]]
 puts "hit bus stages: [llength $stage_1] [llength $stage_2] [llength $stage_3] flops"
 
+# The fences cover only the bundle between the spine's inner power
+# columns. The spine's outer strips stay free for the engines' pins and,
+# at the middle, for the wires of the track inputs and requests.
 set fence_height 40.0
-set fence_left   [expr {round(($spine_left + $halo_x) * $unit)}]
-set fence_right  [expr {round(($spine_right - $halo_x) * $unit)}]
+set bundle_half  13.0
+set fence_left   [expr {round(($spine_centre - $bundle_half) * $unit)}]
+set fence_right  [expr {round(($spine_centre + $bundle_half) * $unit)}]
 set fence_bottoms [list \
   [expr {$die_height - $core_margin - $fence_height}] \
   [expr {($die_height - $fence_height) / 2.0}] \

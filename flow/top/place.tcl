@@ -35,11 +35,51 @@ stitch_scan_chains 32 4 south 6.0 {*first_stage*} $hold_buffer
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
 
+repair_timing -setup
+
+# The legalizer keeps every cell outside a group out of its fence. The
+# buffers and inverters that placement and repair put inside a fence
+# therefore join its group, so they are not pushed out across the
+# engines.
+set block [ord::get_db_block]
+set adopted 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      lassign [$inst getOrigin] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+      }
+    }
+  }
+}
+puts "fences: $adopted cells joined the group of their fence"
+
 detailed_placement
+
+# Legalization moves cells off the places that repair timed, so repair
+# runs once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 
@@ -49,6 +89,10 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 3_place
+
+# track inputs to the ready, take and word registers
+report_checks -from [get_ports {trk0_* trk1_*}] -path_delay max -group_path_count 3 -format full \
+  -fields {cap fanout} -digits 1 > $reports_dir/3_place_tracks.rpt
 
 global_route -allow_congestion -congestion_report_file $reports_dir/3_place_congestion.rpt
 report_design_area
