@@ -124,3 +124,93 @@ $(SYNTH_DIR)/svx_top/timing.%.txt: $(SYNTH_DIR)/svx_top/svx_top.v $(SYNTH_DIR)/s
 
 .PHONY: timing-synth
 timing-synth: $(foreach level,svx_engine svx_top,$(foreach mode,$(MODES),$(SYNTH_DIR)/$(level)/timing.$(mode).txt))
+
+# ====================================================================
+# Layout stages
+# ====================================================================
+
+# The thread count is fixed, because placement and repair depend on it.
+LAYOUT_THREADS   := 4
+PD_DIR           ?= $(PROJECT_DIR)/build/pd
+FLOW_DIR         := $(PROJECT_DIR)/flow
+LOG_DIR          := $(PD_DIR)/logs
+
+ENGINE_PD        := $(PD_DIR)/svx_engine
+TOP_PD           := $(PD_DIR)/svx_top
+ENGINE_NETLIST   := $(SYNTH_DIR)/svx_engine/svx_engine.v
+TOP_NETLIST      := $(SYNTH_DIR)/svx_top/svx_top.v
+ENGINE_VIEWS     := $(ENGINE_PD)/svx_engine.lef $(ENGINE_PD)/svx_engine_slow.lib
+
+FLOW_COMMON      := $(FLOW_DIR)/common.tcl
+FLOW_SCAN        := $(FLOW_DIR)/scan.tcl
+ENGINE_SDC       := $(wildcard $(PROJECT_DIR)/constraints/svx_engine.*.sdc)
+TOP_SDC          := $(wildcard $(PROJECT_DIR)/constraints/svx_top.*.sdc)
+
+# Placed DEFs for the early sign-off check
+ENGINE_EARLY_DEF := $(ENGINE_PD)/3_place.def
+TOP_EARLY_DEF    := $(TOP_PD)/3_place.def
+
+# One session of the router: level, stage script, log name
+define run_layout
+	@echo "$(3)"
+	@mkdir -p $(LOG_DIR)
+	@RESULTS_DIR=$(PD_DIR)/$(1) ENGINE_RESULTS_DIR=$(ENGINE_PD) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(2) > $(LOG_DIR)/$(3).log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/$(3).log; exit 1; }
+endef
+
+# --------------------------------------------------------------------
+# Engine
+# --------------------------------------------------------------------
+
+$(ENGINE_PD)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/engine/floorplan.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/floorplan.tcl,engine_floorplan)
+
+$(ENGINE_PD)/2_scan.odb: $(ENGINE_PD)/1_floorplan.odb $(FLOW_SCAN) $(FLOW_DIR)/engine/scan.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/scan.tcl,engine_scan)
+
+$(ENGINE_PD)/3_place.odb: $(ENGINE_PD)/2_scan.odb $(ENGINE_SDC) $(FLOW_SCAN) $(FLOW_DIR)/engine/place.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/place.tcl,engine_place)
+
+$(ENGINE_VIEWS) &: $(ENGINE_PD)/3_place.odb $(ENGINE_SDC) $(FLOW_DIR)/engine/abstract.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/abstract.tcl,engine_abstract)
+
+# --------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------
+
+$(TOP_PD)/1_floorplan.odb: $(TOP_NETLIST) $(ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(FLOW_DIR)/top/floorplan.tcl
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/floorplan.tcl,top_floorplan)
+
+$(TOP_PD)/2_scan.odb: $(TOP_PD)/1_floorplan.odb $(FLOW_SCAN) $(FLOW_DIR)/top/scan.tcl
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/scan.tcl,top_scan)
+
+$(TOP_PD)/3_place.odb: $(TOP_PD)/2_scan.odb $(TOP_SDC) $(FLOW_SCAN) $(FLOW_DIR)/top/place.tcl
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/place.tcl,top_place)
+
+# --------------------------------------------------------------------
+# Placed DEFs
+# --------------------------------------------------------------------
+
+# Each stage writes its DEF beside its database. This rule writes it
+# again where it is missing or older than the database.
+$(PD_DIR)/%/3_place.def: $(PD_DIR)/%/3_place.odb $(FLOW_DIR)/write_def.tcl
+	@echo "DEF of $*"
+	@mkdir -p $(LOG_DIR)
+	@STAGE_DATABASE=$< STAGE_DEF=$@ \
+	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(FLOW_DIR)/write_def.tcl > $(LOG_DIR)/$*_def.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/$*_def.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------
+
+.PHONY: floorplan-engine place-engine abstract-engine floorplan-top place-top
+.PHONY: early-def-engine early-def-top
+floorplan-engine: $(ENGINE_PD)/1_floorplan.odb
+place-engine:     $(ENGINE_PD)/3_place.odb
+abstract-engine:  $(ENGINE_VIEWS)
+floorplan-top:    $(TOP_PD)/1_floorplan.odb
+place-top:        $(TOP_PD)/3_place.odb
+early-def-engine: $(ENGINE_EARLY_DEF)
+early-def-top:    $(TOP_EARLY_DEF)
