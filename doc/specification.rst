@@ -424,7 +424,8 @@ tag. ``req*_valid`` stays high until the word is taken.
 The register port is an AXI4-Lite slave on ``axi_clk`` with a 16-bit
 address and 32-bit data. ``axi_clk`` is clk divided by two with rising
 edges aligned. One access is served at a time. A write needs AWVALID and
-WVALID together. Where a read and a write wait together, either may go
+WVALID together. AWREADY with WREADY, or ARREADY, is high for one cycle,
+starting on the ``axi_clk`` edge after the valid signals are seen. Where a read and a write wait together, either may go
 first. Responses are OKAY or SLVERR.
 
 ========================================  ==================================
@@ -553,22 +554,24 @@ TAP (``trst_n``)    The TAP goes to Test-Logic-Reset with IDCODE selected. A
 ==================  ========================================================
 
 The ports stop and start accepting transfers as below. Edge 0 is the
-first rising edge of the port's clock at which the pin is seen low.
+first rising edge of the port's clock at which the pin is seen low (for
+a release, high). The synchronizer, the alignment to an edge shared
+with ``axi_clk`` and the output register account for the edges.
 
-==========================  =====================  ========================
-Port                        Stops accepting        Accepts again
-==========================  =====================  ========================
-``trk*`` (core reset)       ready low from the     ready rises only after
-                            edge after the         the synchronized reset
-                            synchronized reset     releases
-                            asserts
-``req*`` (core reset)       valid low likewise     closing word, then new
-                                                   events
-AXI ready and valid         at once (asynchronous  second ``axi_clk`` edge
-(AXI reset)                 assertion)             after the pin rises
-AXI ready (core reset)      one ``axi_clk`` edge   one ``axi_clk`` edge
-                            before the core        before the core
-==========================  =====================  ========================
+==========================  =======================  ======================
+Port                        Stops accepting          Accepts again
+==========================  =======================  ======================
+``trk*`` (core reset)       ready low from clk edge  ready rises only after
+                            6 at the latest          the core reset
+                                                     releases
+``req*`` (core reset)       valid low from clk edge  closing word, then new
+                            6 at the latest          events
+AXI ready and valid         at once (asynchronous    first access taken on
+(AXI reset)                 assertion)               ``axi_clk`` edge 4 at
+                                                     the latest
+AXI ready (core reset)      one ``axi_clk`` edge     one ``axi_clk`` edge
+                            before the core          before the core
+==========================  =======================  ======================
 
 8.3 Modes
 ---------

@@ -1,0 +1,132 @@
+.. ====================================================================
+.. design_review.rst: faults found in the plan and their cover
+.. ====================================================================
+
+######################################
+dorchester-svx design review results
+######################################
+
+1 Method
+========
+
+The plan was reviewed by readers who had no part in it and were given
+only the requirements and the plan. Each worked concrete cases through
+it and reported only faults that a case could show. The plan was then
+changed as stated below. A second set of cases was later worked against
+the plan and the requirements, and is listed in section 3. No
+requirement was eased.
+
+Severity is serious where the fault loses or corrupts data, breaks a
+protocol or misses a requirement, and lesser where it only wastes a
+resource or leaves a rule unstated.
+
+2 First review
+==============
+
+The serious findings are listed below with the run or test that covers
+each. Bench runs are named by their plusargs.
+
+====  ===================================  ===================================  =========================
+No.   Failing case                         Fix                                  Covered by
+====  ===================================  ===================================  =========================
+R1    A track taken at an event boundary   Admission before a word is taken:    bench ``test=random``,
+      waits for the other stream's event   after a ``last`` word, ready stays   ``test=backpressure``;
+      (3 tracks against 300) and commits   low until every engine has released  message model
+      about 310 cycles after entry.        the next event's bank. Oldest word
+                                           first. The monitor saturates.
+R2    An end-of-event marker cannot tell   A bank bit with every track from     bench ``test=random``;
+      an engine which bank a track         per-stream event counts; the strobe  message model
+      belongs to (events of 1 and 40       only after both streams' last words
+      tracks, or two last words on one     are dispatched; the drain waits for
+      edge).                               no work of its bank.
+R3    The latency table had no cycle for   Holding register loaded while the    bench ``test=same_module``
+      the per-track products, giving       current track issues; products from  (saturated engine)
+      20 + P cycles.                       the operands' top bits in one
+                                           cycle; 1 + 7 + 1 + 3 + 8 = 20.
+R4    The merge forward compared against   Read sampled exactly four edges      bench ``test=same_module``;
+      the wrong write, so a same-module    before commit; the write committing  1R1W model gives X;
+      update on the read edge was lost or  on the read edge is captured and     merge pipeline model
+      read as X.                           forwarded.
+R5    Merge entries survive a core reset   Touched vectors in flip-flops,       bench ``test=core_reset``;
+      and power-up and merge into later    cleared by reset and drain, are the  gate simulation from a
+      events with reused tags.             only record of live entries.         random start; merge model
+R6    The IR split of 1.6% and 0.8% could  1.9% top and 0.5% engine, fed over   signoff ir at both levels
+      not be met at 2.2 W/mm2.             each bump's pad footprint; M8 and
+                                           M9 straps below the bump pitch; a
+                                           column over each pair of banks.
+R7    A core reset could not hold the AXI  The core reset asserts and releases  bench ``test=core_reset``;
+      ready signals low in time (1 ps      on edges shared with axi_clk, the    sign-off slack on AXI
+      budget from a clk register).         AXI side sees it one edge early,     outputs
+                                           and every AXI output starts at an
+                                           axi_clk register.
+R8    Handshake outputs stayed active up   Each handshake output is gated by    bench ``test=core_reset``,
+      to three edges after a reset pin     its domain's synchronized reset;     ``test=axi_reset``
+      fell.                                the specification gives the edge
+                                           each port stops and starts.
+R9    A synchronized TAP reset ignored     The TAP's own flip-flops clear       bench ``test=tap``;
+      the first TMS bits after trst_n and  asynchronously from trst_n.          four-state reset check
+      lost a pulse with TCK stopped.
+R10   A core reset left an event open on   Framing state survives a core reset  bench ``test=core_reset``
+      a request port.                      alone; an open port sends one
+                                           ``last`` and ``empty`` word.
+====  ===================================  ===================================  =========================
+
+The lesser findings were corrected in the plan and need no test of
+their own.
+
+==============================================  ==============================================
+Finding                                         Change
+==============================================  ==============================================
+port registers from the north to the south      the tree balances the hit bus's first and last
+end must lie within 5% of the period of the     stages, the input stage and the request
+mean arrival                                    registers (sign-off clocks check)
+the ready path from the track pins has about    input stage at the spine's west side by the
+440 ps after the input delay                    middle channel
+the rate rule ignored the drain's start of      restated: events of 1,100 tracks or more keep
+about 15 cycles                                 the rate
+the spine's middle cut carries four engines'    about 1,250 wires, still within 48 um
+requests
+column height with 12 um channels               about 344 um, die about 256 x 360 um
+36 chains of 1,300 flip-flops did not match     four chains per engine
+4,500 flip-flops per engine
+counters on axi_clk would miss core-rate        counters and configuration registers on clk
+events
+an AXI read in progress at a core reset had     it completes with SLVERR
+no response
+260 track wires need more than M4 at the        M4 and M6 both
+channel's mouth
+clipping a window to its centre module drops    kept, because a second module per layer
+the part in the neighbouring module             halves the rate; stated in the specification
+==============================================  ==============================================
+
+3 Second review
+===============
+
+Each case below held for the plan. The fix is in the specification and
+the RTL from their first version.
+
+====  ===================================  ===================================  =========================
+No.   Failing case                         Fix                                  Covered by
+====  ===================================  ===================================  =========================
+S1    A core reset alone while the         Framing state, with each stream's    bench ``test=core_reset``
+      streams are one event apart leaves   latest tag, survives a core reset;
+      them one event apart for good, and   both inputs then drop words up to
+      two events are merged as one.        the end of the newest event either
+                                           had opened.
+S2    A disabled engine's behaviour is     One run enable, cleared by the core  bench ``test=tables``
+      undefined; one reading hangs both    reset and acting between events;
+      streams, and nothing holds traffic   table access gets SLVERR until the
+      off after a core reset until the     block is idle with ``run`` at 0.
+      constants are restored.
+S3    An AXI reset alone erases the        Framing state is cleared only while  bench ``test=axi_reset``
+      framing state, so a later core       both synchronized resets are
+      reset sends no closing word.         asserted together.
+S4    ``axi_rst_n`` may assert             A two-stage synchronizer with        bench ``test=axi_reset``
+      asynchronously, so some flip-flops   asynchronous assertion; only its     (reset between edges);
+      see it an edge late and a write      output resets the slave and gates    crossing check
+      can reach the wrong register.        the handshake outputs.
+S5    Ready decided from the sector bits   Ready decided from all of phi0,      bench ``test=random``;
+      alone cannot see that a shared       compared with registered margin      slack of the ready path
+      track must wait, so a word is lost.  thresholds in parallel with the
+                                           engine lookup.
+====  ===================================  ===================================  =========================

@@ -1,0 +1,116 @@
+.. ====================================================================
+.. interface.rst: ports, registers and ordering of svx_top
+.. ====================================================================
+
+##########################################
+dorchester-svx interface specification
+##########################################
+
+1 Ports
+=======
+
+The top ``svx_top`` has the ports below. Every input is driven by a
+BUFx2_ASAP7_75t_R and every output loaded with 10 fF in every mode. The
+delays are those of the specification limits, counted from the mean
+clock arrival at the block's registers.
+
+==========================  =====  ======  ========  ===========  ==========
+Port                        Dir.   Width   Edge      Clock        Delay (ps)
+==========================  =====  ======  ========  ===========  ==========
+``clk``                     in     1       south     -            -
+``rst_n``                   in     1       south     async        -
+``trk0_data``               in     128     west      clk          470
+``trk0_valid``              in     1       west      clk          470
+``trk0_ready``              out    1       west      clk          470
+``trk1_data``               in     128     west      clk          470
+``trk1_valid``              in     1       west      clk          470
+``trk1_ready``              out    1       west      clk          470
+``req0_data``               out    64      east      clk          380
+``req0_valid``              out    1       east      clk          380
+``req0_ready``              in     1       east      clk          380
+``req1_data``               out    64      east      clk          380
+``req1_valid``              out    1       east      clk          380
+``req1_ready``              in     1       east      clk          380
+``hit_in``                  in     320     north     clk          420
+``hit_out``                 out    320     south     clk          420
+``axi_clk``                 in     1       south     -            -
+``axi_rst_n``               in     1       south     async        -
+``s_axi_*``                 both   -       south     axi_clk      940
+``tck``                     in     1       south     -            -
+``tms``, ``tdi``, ``tdo``   both   1       south     tck          -
+``trst_n``                  in     1       south     async        -
+``test_mode``, ``scan_en``  in     1       south     static, tck  -
+``scan_in``, ``scan_out``   both   36      south     tck (shift)  -
+==========================  =====  ======  ========  ===========  ==========
+
+The AXI4-Lite signals are AWADDR (16), AWVALID, AWREADY, WDATA (32),
+WSTRB (4), WVALID, WREADY, BRESP (2), BVALID, BREADY, ARADDR (16),
+ARVALID, ARREADY, RDATA (32), RRESP (2), RVALID and RREADY, each with
+the prefix ``s_axi_`` and in lower case. AWPROT and ARPROT are not
+implemented.
+
+2 Handshakes
+============
+
+Every stream port is valid/ready. A word moves on a rising edge of clk
+at which both are high. ``trk*_ready`` and ``req*_valid`` are register
+outputs. A request word, once valid, is held unchanged until it is
+taken. A track word may be changed or withdrawn while ready is low.
+
+The hit bus has no handshake. ``hit_out`` on edge n+3 equals ``hit_in``
+sampled on edge n.
+
+3 Ordering and collisions
+=========================
+
+Requests of different sources can meet on one engine, one module, one
+register or one memory. The outcome of each case is given below, or it
+is stated that the order is free.
+
+============================  ==============================================
+Case                          Outcome
+============================  ==============================================
+both streams send a track     The older word is served first. Words taken on
+to one engine                 the same edge are served stream 0 first. The
+                              later one waits at most 7 cycles, and its
+                              latency stays within 20 cycles.
+a shared track                It takes a slot in both engines, in either
+                              order, and each engine maps only the windows
+                              in its own sector. A waiting shared track
+                              holds its claim on an engine against younger
+                              words.
+tracks of one event on one    The entry is the union (minimum of the lows,
+module, any order             maximum of the highs) of every window kept for
+                              the module. The result does not depend on the
+                              order, and a track's update of a module made
+                              four cycles after another's is included.
+tracks of different events    Kept apart by bank. An event's requests never
+on one module                 include a window of another event, and an
+                              entry left by an earlier event, a reset or
+                              power-up is never merged.
+table access while ``run``    SLVERR, no effect. Tables are changed only
+is 1 or the block is busy     while the block is idle.
+AXI write and read of one     One access at a time. A read and a write
+register together             presented together complete in either order,
+                              each as a whole.
+``CONTROL.run`` cleared in    Both streams finish the event that either has
+traffic                       opened, and stop at its end. Every request of
+                              that event is sent.
+BIST start during traffic     Refused, ``bist_rejected`` is set, and traffic
+                              is unaffected.
+``run`` set while BIST runs   SLVERR, ``run`` stays 0.
+core reset against traffic    Specification, section 8.2: work in flight is
+                              discarded, open request events are closed by
+                              one ``last`` and ``empty`` word, and both
+                              inputs resume at the same event.
+AXI reset against traffic     The AXI access in flight is dropped. Track and
+                              request traffic continues unchanged.
+TAP reset against BIST        BIST continues to its end.
+============================  ==============================================
+
+4 Register summary
+==================
+
+The registers, the table window and the TAP instructions are listed in
+the specification, sections 7.2, 7.3 and 9.1. A register read returns
+the value after every earlier write on the port has taken effect.
