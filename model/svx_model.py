@@ -1,0 +1,491 @@
+# ====================================================================
+# svx_model.py: transaction-level reference model of the road extender
+# ====================================================================
+
+from dataclasses import dataclass, field, replace
+from typing import Dict, List, Optional, Sequence, Tuple
+
+# ====================================================================
+# Sizes
+# ====================================================================
+
+NUM_ENGINES = 8
+NUM_LAYERS = 4
+MODULES = 128
+CONFIG_ENTRIES = 9
+MERGER_A_SIZE = (NUM_ENGINES + 1) // 2
+PHI_UNITS = 65536
+STRIP_MAX = 2047
+Z_BITS = 19
+
+TABLE_GEOMETRY = 0
+TABLE_SCATTERING = 1
+TABLE_CONFIG = 2
+
+
+# ====================================================================
+# Bit fields
+# ====================================================================
+
+def bits(word: int, low: int, width: int) -> int:
+    return (word >> low) & ((1 << width) - 1)
+
+
+def signed(value: int, width: int) -> int:
+    value &= (1 << width) - 1
+    if value >= 1 << (width - 1):
+        value -= 1 << width
+    return value
+
+
+def place(value: int, low: int, width: int) -> int:
+    return (value & ((1 << width) - 1)) << low
+
+
+def clip(value: int) -> int:
+    return min(max(value, 0), STRIP_MAX)
+
+
+# ====================================================================
+# Track word
+# ====================================================================
+
+@dataclass(frozen=True)
+class Track:
+    kind: int
+    last: int
+    tag: int
+    curv: int = 0
+    phi0: int = 0
+    d0: int = 0
+    z0: int = 0
+    cot: int = 0
+
+
+def pack_track(track: Track) -> int:
+    return (place(track.kind, 0, 1)
+            | place(track.last, 1, 1)
+            | place(track.tag, 2, 8)
+            | place(track.curv, 10, 16)
+            | place(track.phi0, 26, 16)
+            | place(track.d0, 42, 16)
+            | place(track.z0, 58, 16)
+            | place(track.cot, 74, 16))
+
+
+def unpack_track(word: int) -> Track:
+    return Track(kind=bits(word, 0, 1),
+                 last=bits(word, 1, 1),
+                 tag=bits(word, 2, 8),
+                 curv=signed(bits(word, 10, 16), 16),
+                 phi0=bits(word, 26, 16),
+                 d0=signed(bits(word, 42, 16), 16),
+                 z0=signed(bits(word, 58, 16), 16),
+                 cot=signed(bits(word, 74, 16), 16))
+
+
+# ====================================================================
+# Request word and merge entry
+# ====================================================================
+
+@dataclass(frozen=True)
+class Request:
+    last: int
+    empty: int
+    tag: int
+    sector: int = 0
+    module: int = 0
+    strip_lo: int = 0
+    strip_hi: int = 0
+    z_lo: int = 0
+    z_hi: int = 0
+
+
+def pack_request(request: Request) -> int:
+    return (place(request.last, 0, 1)
+            | place(request.empty, 1, 1)
+            | place(request.tag, 2, 8)
+            | place(request.sector, 10, 3)
+            | place(request.module, 13, 7)
+            | place(request.strip_lo, 20, 11)
+            | place(request.strip_hi, 31, 11)
+            | place(request.z_lo, 42, 11)
+            | place(request.z_hi, 53, 11))
+
+
+def unpack_request(word: int) -> Request:
+    return Request(last=bits(word, 0, 1),
+                   empty=bits(word, 1, 1),
+                   tag=bits(word, 2, 8),
+                   sector=bits(word, 10, 3),
+                   module=bits(word, 13, 7),
+                   strip_lo=bits(word, 20, 11),
+                   strip_hi=bits(word, 31, 11),
+                   z_lo=bits(word, 42, 11),
+                   z_hi=bits(word, 53, 11))
+
+
+@dataclass(frozen=True)
+class MergeEntry:
+    tag: int
+    module: int
+    strip_lo: int
+    strip_hi: int
+    z_lo: int
+    z_hi: int
+
+    def union(self, other: "MergeEntry") -> "MergeEntry":
+        return MergeEntry(tag=self.tag,
+                          module=self.module,
+                          strip_lo=min(self.strip_lo, other.strip_lo),
+                          strip_hi=max(self.strip_hi, other.strip_hi),
+                          z_lo=min(self.z_lo, other.z_lo),
+                          z_hi=max(self.z_hi, other.z_hi))
+
+
+def pack_merge_entry(entry: MergeEntry) -> int:
+    return (place(entry.tag, 0, 8)
+            | place(entry.module, 8, 7)
+            | place(entry.strip_lo, 15, 11)
+            | place(entry.strip_hi, 26, 11)
+            | place(entry.z_lo, 37, 11)
+            | place(entry.z_hi, 48, 11))
+
+
+def unpack_merge_entry(word: int) -> MergeEntry:
+    return MergeEntry(tag=bits(word, 0, 8),
+                      module=bits(word, 8, 7),
+                      strip_lo=bits(word, 15, 11),
+                      strip_hi=bits(word, 26, 11),
+                      z_lo=bits(word, 37, 11),
+                      z_hi=bits(word, 48, 11))
+
+
+# ====================================================================
+# Configuration and tables
+# ====================================================================
+
+@dataclass(frozen=True)
+class LayerConstants:
+    ka: int = 0
+    kb: int = 0
+    kc: int = 0
+    kd: int = 0
+    ke: int = 0
+    kw: int = 0
+    zspan: int = 0
+
+
+@dataclass(frozen=True)
+class EngineConfig:
+    sector_start: int = 0
+    sector_width: int = 0
+    sector_index: int = 0
+    bin_shift: int = 0
+    layers: Tuple[LayerConstants, ...] = (LayerConstants(),) * NUM_LAYERS
+
+
+def config_entries(config: EngineConfig) -> List[int]:
+    entries = [place(config.sector_start, 0, 16)
+               | place(config.sector_width, 16, 16)
+               | place(config.sector_index, 32, 3)
+               | place(config.bin_shift, 36, 4)]
+    for layer in config.layers:
+        entries.append(place(layer.ka, 0, 16) | place(layer.kb, 16, 16)
+                       | place(layer.kc, 32, 16) | place(layer.kd, 48, 16))
+    for layer in config.layers:
+        entries.append(place(layer.ke, 0, 16) | place(layer.kw, 16, 16)
+                       | place(layer.zspan, 32, 16))
+    return entries
+
+
+def config_from_entries(entries: Sequence[int]) -> EngineConfig:
+    layers = []
+    for layer in range(NUM_LAYERS):
+        first = entries[1 + layer]
+        second = entries[5 + layer]
+        layers.append(LayerConstants(ka=signed(bits(first, 0, 16), 16),
+                                     kb=signed(bits(first, 16, 16), 16),
+                                     kc=signed(bits(first, 32, 16), 16),
+                                     kd=signed(bits(first, 48, 16), 16),
+                                     ke=signed(bits(second, 0, 16), 16),
+                                     kw=bits(second, 16, 16),
+                                     zspan=bits(second, 32, 16)))
+    return EngineConfig(sector_start=bits(entries[0], 0, 16),
+                        sector_width=bits(entries[0], 16, 16),
+                        sector_index=bits(entries[0], 32, 3),
+                        bin_shift=bits(entries[0], 36, 4),
+                        layers=tuple(layers))
+
+
+@dataclass(frozen=True)
+class GeometryEntry:
+    phi_lo: int
+    z_lo: int
+    phi_scale: int
+    z_scale: int
+
+
+def pack_geometry(entry: GeometryEntry) -> int:
+    return (place(entry.phi_lo, 0, 16) | place(entry.z_lo, 16, 16)
+            | place(entry.phi_scale, 32, 16) | place(entry.z_scale, 48, 16))
+
+
+def unpack_geometry(word: int) -> GeometryEntry:
+    return GeometryEntry(phi_lo=bits(word, 0, 16),
+                         z_lo=signed(bits(word, 16, 16), 16),
+                         phi_scale=bits(word, 32, 16),
+                         z_scale=bits(word, 48, 16))
+
+
+def pack_scattering(ms_phi: int, ms_z: int) -> int:
+    return place(ms_phi, 0, 16) | place(ms_z, 16, 16)
+
+
+def scattering_address(layer: int, cbin: int) -> int:
+    return layer << 5 | cbin
+
+
+def table_address(engine: int, table: int, entry: int, half: int) -> int:
+    return 0x8000 | engine << 12 | table << 10 | entry << 3 | half << 2
+
+
+@dataclass
+class EngineTables:
+    config: List[int] = field(default_factory=lambda: [0] * CONFIG_ENTRIES)
+    geometry: List[int] = field(default_factory=lambda: [0] * MODULES)
+    scattering: List[int] = field(default_factory=lambda: [0] * MODULES)
+
+
+# ====================================================================
+# Engine function
+# ====================================================================
+
+@dataclass(frozen=True)
+class Products:
+    p_cc: int
+    p_cd: int
+    p_cct: int
+
+
+def products(track: Track) -> Products:
+    c8 = track.curv >> 8
+    d8 = track.d0 >> 8
+    t8 = track.cot >> 8
+    p_cc = c8 * c8
+    p_cd = c8 * d8
+    p_cct = bits(p_cc, 8, 7) * t8
+    return Products(p_cc=p_cc, p_cd=p_cd, p_cct=p_cct)
+
+
+def helix(track: Track, layer: LayerConstants, product: Products) -> Tuple[int, int]:
+    phi = (track.phi0
+           + (layer.ka * track.curv >> 12)
+           + (layer.kb * track.d0 >> 16)
+           + (layer.kc * product.p_cd >> 16)) % PHI_UNITS
+
+    # The sum is kept to the 19 bits of the data path. A wrapped value
+    # still lies outside every zspan, so the wrap never changes a result.
+    z = signed(track.z0
+               + (layer.kd * track.cot >> 12)
+               + (layer.ke * product.p_cct >> 16), Z_BITS)
+    return phi, z
+
+
+def curvature_bin(curv: int) -> int:
+    return min(abs(curv) >> 10, 31)
+
+
+def window(track: Track, layer_index: int, layer: LayerConstants,
+           scattering: Sequence[int]) -> Tuple[int, int]:
+    entry = scattering[scattering_address(layer_index, curvature_bin(track.curv))]
+    ms_phi = bits(entry, 0, 16)
+    ms_z = bits(entry, 16, 16)
+    dterm = layer.kw * abs(track.d0) >> 16
+    return min(ms_phi + dterm, 65535), min(ms_z + dterm, 65535)
+
+
+def module_map(phi: int, z: int, layer_index: int, config: EngineConfig) -> Optional[int]:
+    zspan = config.layers[layer_index].zspan
+    dphi = (phi - config.sector_start) % PHI_UNITS
+    pbin = dphi >> config.bin_shift
+    if dphi >= config.sector_width or pbin >= 8 or not -zspan <= z < zspan:
+        return None
+
+    half = zspan >> 1
+    if z >= half:
+        zbin = 3
+    elif z >= 0:
+        zbin = 2
+    elif z >= -half:
+        zbin = 1
+    else:
+        zbin = 0
+    return layer_index << 5 | pbin << 2 | zbin
+
+
+def track_range(phi: int, z: int, w_phi: int, w_z: int,
+                geometry: GeometryEntry) -> Tuple[int, int, int, int]:
+    sc = ((phi - geometry.phi_lo) % PHI_UNITS) * geometry.phi_scale >> 8
+    sw = w_phi * geometry.phi_scale >> 8
+    zc = (z - geometry.z_lo) * geometry.z_scale >> 8
+    zw = w_z * geometry.z_scale >> 8
+    return clip(sc - sw), clip(sc + sw), clip(zc - zw), clip(zc + zw)
+
+
+@dataclass(frozen=True)
+class Window:
+    layer: int
+    phi: int
+    z: int
+    w_phi: int
+    w_z: int
+    module: Optional[int]
+    ranges: Optional[Tuple[int, int, int, int]]
+
+
+def engine_windows(track: Track, tables: EngineTables) -> List[Window]:
+    config = config_from_entries(tables.config)
+    product = products(track)
+    windows = []
+    for layer_index in range(NUM_LAYERS):
+        layer = config.layers[layer_index]
+        phi, z = helix(track, layer, product)
+        w_phi, w_z = window(track, layer_index, layer, tables.scattering)
+        module = module_map(phi, z, layer_index, config)
+        ranges = None
+        if module is not None:
+            geometry = unpack_geometry(tables.geometry[module])
+            ranges = track_range(phi, z, w_phi, w_z, geometry)
+        windows.append(Window(layer_index, phi, z, w_phi, w_z, module, ranges))
+    return windows
+
+
+# ====================================================================
+# Merge and drain
+# ====================================================================
+
+def merge(entries: Dict[int, MergeEntry], tag: int, module: int,
+          ranges: Tuple[int, int, int, int]) -> None:
+    update = MergeEntry(tag, module, *ranges)
+    if module in entries:
+        entries[module] = entries[module].union(update)
+    else:
+        entries[module] = update
+
+
+def drain(entries: Dict[int, MergeEntry], sector_index: int,
+          event_tag: int) -> List[Request]:
+    words = []
+    for module in sorted(entries):
+        entry = entries[module]
+        words.append(Request(last=0, empty=0, tag=entry.tag, sector=sector_index,
+                             module=module, strip_lo=entry.strip_lo,
+                             strip_hi=entry.strip_hi, z_lo=entry.z_lo,
+                             z_hi=entry.z_hi))
+    if not words:
+        return [Request(last=1, empty=1, tag=event_tag)]
+    words[-1] = replace(words[-1], last=1)
+    return words
+
+
+def merger(engine_words: Sequence[List[Request]], event_tag: int) -> List[Request]:
+    words = [word for stream in engine_words for word in stream if not word.empty]
+    if not words:
+        return [Request(last=1, empty=1, tag=event_tag)]
+    words = [replace(word, last=0) for word in words]
+    words[-1] = replace(words[-1], last=1)
+    return words
+
+
+# ====================================================================
+# Sectors and sharing
+# ====================================================================
+
+def sector_of(phi0: int) -> int:
+    return phi0 * NUM_ENGINES // PHI_UNITS
+
+
+def sector_base(sector: int) -> int:
+    return -(-sector * PHI_UNITS // NUM_ENGINES)
+
+
+def engines_for(phi0: int, margin: int) -> List[int]:
+    sector = sector_of(phi0)
+    engines = {sector}
+    if phi0 < sector_base(sector) + margin:
+        engines.add((sector - 1) % NUM_ENGINES)
+    if phi0 >= sector_base(sector + 1) - margin:
+        engines.add((sector + 1) % NUM_ENGINES)
+    return sorted(engines)
+
+
+# ====================================================================
+# Events
+# ====================================================================
+
+def split_events(words: Sequence[int]) -> Tuple[List[List[Track]], List[int]]:
+    events = []
+    last_tags = []
+    current: List[Track] = []
+    for word in words:
+        track = unpack_track(word)
+        if track.kind:
+            current.append(track)
+        if track.last:
+            events.append(current)
+            last_tags.append(track.tag)
+            current = []
+    return events, last_tags
+
+
+@dataclass
+class Result:
+    ports: Tuple[List[int], List[int]]
+    events: int = 0
+    tracks: int = 0
+    requests: int = 0
+    tag_mismatch: bool = False
+
+
+class RoadExtender:
+    def __init__(self, tables: Sequence[EngineTables], margin: int = 0):
+        if len(tables) != NUM_ENGINES:
+            raise ValueError(f"expected tables for {NUM_ENGINES} engines")
+        self.tables = list(tables)
+        self.margin = margin & 0xFFFF
+
+    def event(self, tracks: Sequence[Track], event_tag: int) -> Tuple[List[Request], List[Request]]:
+        entries: List[Dict[int, MergeEntry]] = [{} for _ in range(NUM_ENGINES)]
+        for track in tracks:
+            for engine in engines_for(track.phi0, self.margin):
+                for found in engine_windows(track, self.tables[engine]):
+                    if found.module is not None:
+                        merge(entries[engine], track.tag, found.module, found.ranges)
+
+        engine_words = []
+        for engine in range(NUM_ENGINES):
+            config = config_from_entries(self.tables[engine].config)
+            engine_words.append(drain(entries[engine], config.sector_index, event_tag))
+
+        port0 = merger(engine_words[:MERGER_A_SIZE], event_tag)
+        port1 = merger(engine_words[MERGER_A_SIZE:], event_tag)
+        return port0, port1
+
+    def run(self, stream0: Sequence[int], stream1: Sequence[int]) -> Result:
+        events0, tags0 = split_events(stream0)
+        events1, tags1 = split_events(stream1)
+        result = Result(ports=([], []))
+
+        # an event ends once both streams have sent its last word
+        for index in range(min(len(events0), len(events1))):
+            event_tag = tags0[index]
+            if tags1[index] != event_tag:
+                result.tag_mismatch = True
+            tracks = events0[index] + events1[index]
+            result.tracks += len(tracks)
+            result.events += 1
+            for port, words in zip(result.ports, self.event(tracks, event_tag)):
+                port.extend(pack_request(word) for word in words)
+                result.requests += sum(1 for word in words if not word.empty)
+        return result
