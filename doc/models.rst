@@ -462,9 +462,9 @@ caught, because ``p_cc`` never exceeds 16,384 and the two are equal.
 6 Open points
 =============
 
-The field ``bin_shift`` (entry 0, bits 38:36) holds at most 7, so eight
-phi bins span at most 1,024 units. A sector of eight engines is 8,192
-units wide and needs a shift of 10, and six engines need 11. The field
-must widen to four bits before tables for a full sector can be loaded.
-The model reads three bits as specified, and its tests use sector
-widths of 1,024 units.
+The field ``bin_shift`` was three bits wide when the models were
+written, which let eight phi bins span only 1,024 units of an
+8,192-unit sector. The specification has since widened it to bits 39:36,
+and the reference model reads four bits, with a test of a full 45-degree
+sector in bins of 1,024 units. The Murphi models do not carry the
+field.
