@@ -39,11 +39,11 @@ R2    An end-of-event marker cannot tell   A bank bit with every track from     
       belongs to (events of 1 and 40       only after both streams' last words
       tracks, or two last words on one     are dispatched; the drain waits for
       edge).                               no work of its bank.
-R3    The latency table had no cycle for   Holding register loaded while the    bench ``test=same_module``
+R3    The latency table had no cycle for   Holding register loaded while the    bench ``test=pipeline``
       the per-track products, giving       current track issues; products from  (saturated engine)
       20 + P cycles.                       the operands' top bits in one
                                            cycle; 1 + 7 + 1 + 3 + 8 = 20.
-R4    The merge forward compared against   Read sampled exactly four edges      bench ``test=same_module``;
+R4    The merge forward compared against   Read sampled exactly four edges      bench ``test=pipeline``;
       the wrong write, so a same-module    before commit; the write committing  1R1W model gives X;
       update on the read edge was lost or  on the read edge is captured and     merge pipeline model
       read as X.                           forwarded.

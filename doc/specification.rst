@@ -302,14 +302,19 @@ stream's count, so the two streams' n-th events use the same bank. After
 a stream takes a word with ``last`` set, its ready stays low until both
 of these hold:
 
-* every engine has released the bank that the stream's next event will
-  use;
+* event k-2, where k is the event the stream would open next, has ended
+  and every engine has released its bank (the bank that event k will
+  use);
 * ``CONTROL.run`` is 1, or the other stream has already opened that
   event.
 
 So a stream runs at most one event ahead of the other, and no word of
 an open event waits for a bank. A word opens an event when it is the
 first word after a ``last`` word, or the first after admission starts.
+
+Note that the condition names event k-2 and not the bank as such. A
+stream that joins an event the other stream has already opened would
+otherwise wait for a bank that the open event itself holds.
 
 4.4 End of event
 ----------------
@@ -325,6 +330,40 @@ and the tag to every engine. It counts the event in ``EVENTS``.
 finish the event that either has opened, and then holds both readies
 low. Setting it lets the next event open. A core reset clears it. While
 it is 0 the streams still drop the words of cut events (section 8.2).
+
+4.6 Rules settled by the protocol models
+----------------------------------------
+
+The protocol models (the message model and the merge-pipeline model)
+settled the rules below, which the sections above already state in
+their final form.
+
+=====================================  =====================================
+Rule                                   Failing case without it
+=====================================  =====================================
+admission waits for event k-2 and      a stream joining an open event waits
+its release, not for the bank          for its own bank, so both streams
+                                       stop
+the end strobe needs the last words    a track of stream 1 that arrives
+of both streams                        after stream 0's last word lands in
+                                       the next event
+the drain waits for every stage of     the final update of an event, still
+its bank, the write stage included     in the write stage, is lost
+the write in flight matches module     the last track of event n merges into
+and bank                               the first of event n+1 on one module
+liveness is the touched bit only       an entry whose tag equals a BIST
+                                       pattern or a reused tag is merged
+two end strobes can wait in an engine  a second strobe during a drain is lost
+                                       and both streams stop
+a merger holds one word back           the last flag cannot be set on a
+                                       port's final request
+a request port's framing survives a    an event cut by the reset is never
+core reset alone                       closed on the port
+both inputs drop to the newest event   the inputs resume one event apart
+either had opened                      and merge two events into one
+=====================================  =====================================
+
+Each failing case is a directed testbench case.
 
 5 Engine pipeline
 =================

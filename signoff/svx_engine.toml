@@ -16,3 +16,41 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# The engine's ports face top registers in the spine; the shares are
+# derived in its constraints (35% in, 50% out).
+[[timing.port]]
+name      = "*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.329]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 10.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/svx_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/svx_engine.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/svx_engine.bist.sdc"]
