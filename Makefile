@@ -1,0 +1,87 @@
+# ====================================================================
+# Makefile: dorchester-svx build, test and sign-off targets
+# ====================================================================
+
+SHELL        := /bin/bash
+.DEFAULT_GOAL := all
+
+# Dates follow content, so a fresh checkout redoes only changed stages.
+RESTORED     := $(shell python3 scripts/restore_mtimes.py)
+
+include tools/tools.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 12
+PYTHON       ?= python3
+
+# --------------------------------------------------------------------
+# Models
+# --------------------------------------------------------------------
+
+.PHONY: model test-model
+model: test-model
+	bash model/murphi/run.sh
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# --------------------------------------------------------------------
+# Function
+# --------------------------------------------------------------------
+
+.PHONY: bench function
+bench:
+	$(SIGNOFF) run signoff/svx_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+
+# bench, mutants and coverage in one run
+function:
+	$(SIGNOFF) run signoff/svx_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+
+# --------------------------------------------------------------------
+# Implementation
+# --------------------------------------------------------------------
+
+.PHONY: all implementation
+all: synth place-engine abstract-engine place-top
+
+implementation: all
+
+# --------------------------------------------------------------------
+# Checks before routing
+# --------------------------------------------------------------------
+
+.PHONY: early check-floorplan
+early: early-svx_engine early-svx_top
+
+early-svx_engine: early-def-engine
+	$(SIGNOFF) run signoff/svx_engine.toml --early $(ENGINE_EARLY_DEF)
+
+# CI does not place the top, so its synthesized netlist is judged.
+early-svx_top: synth-top
+	$(SIGNOFF) run signoff/svx_top.toml --early $(SYNTH_DIR)/svx_top/svx_top.v
+
+check-floorplan: place-engine
+	$(PYTHON) scripts/check_floorplan.py $(ENGINE_EARLY_DEF) --level engine
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+# Reference model, bench with mutants and coverage, the engine's flow
+# through global placement, equivalence of the engine netlist,
+# constraint checks of both levels and the floorplan targets.
+.PHONY: ci
+ci: test-model function place-engine equivalence-engine early check-floorplan
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: all
+	$(SIGNOFF) run signoff/svx_engine.toml
+	$(SIGNOFF) run signoff/svx_top.toml
+
+.PHONY: clean
+clean:
+	rm -rf build/*
