@@ -214,3 +214,57 @@ floorplan-top:    $(TOP_PD)/1_floorplan.odb
 place-top:        $(TOP_PD)/3_place.odb
 early-def-engine: $(ENGINE_EARLY_DEF)
 early-def-top:    $(TOP_EARLY_DEF)
+
+# --------------------------------------------------------------------
+# Engine clock tree, routing and GDS
+# --------------------------------------------------------------------
+
+PYTHON               ?= python3
+ENGINE_FINAL         := $(ENGINE_PD)/6_final.odb $(ENGINE_PD)/6_final.def $(ENGINE_PD)/6_final.v
+ENGINE_GDS           := $(ENGINE_PD)/6_final.gds
+ENGINE_ROUTED        := $(ENGINE_PD)/routed
+ENGINE_CORNERS       := slow typical fast
+ENGINE_ROUTED_VIEWS  := $(ENGINE_ROUTED)/svx_engine.lef \
+                        $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_ROUTED)/svx_engine_$(corner).lib)
+ENGINE_ROUTE_PICTURE := $(PROJECT_DIR)/doc/images/svx_engine_route.png
+
+$(ENGINE_PD)/4_cts.odb: $(ENGINE_PD)/3_place.odb $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/engine/cts.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/cts.tcl,engine_cts)
+
+$(ENGINE_FINAL) &: $(ENGINE_PD)/4_cts.odb $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/engine/route.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/route.tcl,engine_route)
+
+# The SRAMs have no layout in the kit and stay empty cells.
+$(ENGINE_GDS): $(ENGINE_PD)/6_final.def $(PROJECT_DIR)/scripts/engine_gds.py
+	@echo "engine_gds"
+	@mkdir -p $(LOG_DIR)
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(PROJECT_DIR)/scripts/engine_gds.py --allow-empty 'fake.*' $< $@ \
+	  > $(LOG_DIR)/engine_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/engine_gds.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Engine views of the routed database
+# --------------------------------------------------------------------
+
+# Each corner is written in a session of its own. The slow session also
+# writes the LEF.
+$(ENGINE_ROUTED_VIEWS): private export ABSTRACT_STAGE = 6_final
+$(ENGINE_ROUTED_VIEWS): private export ABSTRACT_DIR   = $(ENGINE_ROUTED)
+$(ENGINE_ROUTED)/svx_engine.lef $(ENGINE_ROUTED)/svx_engine_slow.lib: private export ABSTRACT_CORNER = slow
+$(ENGINE_ROUTED)/svx_engine_typical.lib: private export ABSTRACT_CORNER = typical
+$(ENGINE_ROUTED)/svx_engine_fast.lib:    private export ABSTRACT_CORNER = fast
+
+$(ENGINE_ROUTED)/svx_engine.lef $(ENGINE_ROUTED)/svx_engine_slow.lib &: $(ENGINE_PD)/6_final.odb $(ENGINE_SDC) $(FLOW_DIR)/engine/abstract.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/abstract.tcl,engine_routed_slow)
+
+$(ENGINE_ROUTED)/svx_engine_%.lib: $(ENGINE_PD)/6_final.odb $(ENGINE_SDC) $(FLOW_DIR)/engine/abstract.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/abstract.tcl,engine_routed_$*)
+
+$(ENGINE_ROUTE_PICTURE): $(ENGINE_PD)/6_final.def $(PROJECT_DIR)/scripts/layout_picture.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/layout_picture.py $< $@ --show M3 --show M4
+
+.PHONY: cts-engine route-engine gds-engine views-engine picture-engine-route
+cts-engine:           $(ENGINE_PD)/4_cts.odb
+route-engine:         $(ENGINE_FINAL)
+gds-engine:           $(ENGINE_GDS)
+views-engine:         $(ENGINE_ROUTED_VIEWS)
+picture-engine-route: $(ENGINE_ROUTE_PICTURE)
