@@ -7,11 +7,13 @@ Layout runs
 ###########
 
 Every run that decided something about the layout has a record in this
-folder. The table lists them. Slacks are at the slow corner with scan
-flops, 5% derates, 28 ps of setup uncertainty and ideal clocks, and
-overflow counts the gcell edges over capacity after global routing of
-the placement. No run has been routed in detail, so there is no DRC
-count yet.
+folder. The table lists them. Slacks are with scan flops, 5% derates
+and 28 ps of setup uncertainty. Placement rows give setup and hold at
+the slow corner with ideal clocks. Rows after the clock tree give setup
+at the slow corner and hold at the fast corner, over every mode, with
+propagated clocks and, for the detailed route, extracted wires.
+Overflow counts the gcell edges over capacity after global routing, and
+DRC the markers that the router leaves.
 
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area (die, movable cells)
@@ -20,8 +22,11 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 002  top     placement   +0.7      0        -3.0     635 edges        n/a  82,192 um2, 2,669 um2
 003  top     placement   +47.6     0        -6.8     789 edges short  n/a  82,192 um2, 2,722 um2
 004  top     placement   +24.6     0        -6.4     2 edges          n/a  82,192 um2, 2,690 um2
+005  engine  clock tree  +23.2     0        +6.7     n/a              n/a  6,809 um2, 2,717 um2
+005  engine  global      +14.5     0        +8.4     0                n/a  6,809 um2, 2,737 um2
+005  engine  routed      +19.8     0        +8.3     0                0    6,809 um2, 2,737 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 003 gives its best variant. The layout of both levels is built with
-the layout targets described in the tools folder, and runs 001 and 004
+the layout targets described in the tools folder, and runs 001, 004 and 005
 are what those targets give today.

@@ -2,8 +2,18 @@
 # svx_engine.toml: sign-off configuration of the engine partition
 # ------------------------------------------------------------------
 
-include = "signoff/svx_engine.limits.toml"
+include = ["signoff/svx_engine.limits.toml", "signoff/svx_engine.sources.toml"]
 design  = "designs/svx_engine.json"
+
+[files]
+synth = "build/synth/svx_engine/svx_engine.v"
+def   = "build/pd/svx_engine/6_final.def"
+gds   = "build/pd/svx_engine/6_final.gds"
+
+# the feed points are committed with their generator
+[[rebuilt]]
+committed = "signoff/svx_engine.sources.toml"
+built     = "build/pd/svx_engine/ir_sources.toml"
 
 # ------------------------------------------------------------------
 # Macros
