@@ -140,6 +140,8 @@ TOP_PD           := $(PD_DIR)/svx_top
 ENGINE_NETLIST   := $(SYNTH_DIR)/svx_engine/svx_engine.v
 TOP_NETLIST      := $(SYNTH_DIR)/svx_top/svx_top.v
 ENGINE_VIEWS     := $(ENGINE_PD)/svx_engine.lef $(ENGINE_PD)/svx_engine_slow.lib
+TOP_ENGINE_VIEWS := $(ENGINE_PD)/routed/svx_engine.lef \
+                    $(foreach corner,slow typical fast,$(ENGINE_PD)/routed/svx_engine_$(corner).lib)
 
 FLOW_COMMON      := $(FLOW_DIR)/common.tcl
 FLOW_SCAN        := $(FLOW_DIR)/scan.tcl
@@ -179,7 +181,7 @@ $(ENGINE_VIEWS) &: $(ENGINE_PD)/3_place.odb $(ENGINE_SDC) $(FLOW_DIR)/engine/abs
 # Top
 # --------------------------------------------------------------------
 
-$(TOP_PD)/1_floorplan.odb: $(TOP_NETLIST) $(ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(FLOW_DIR)/top/floorplan.tcl
+$(TOP_PD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(FLOW_DIR)/top/floorplan.tcl
 	$(call run_layout,svx_top,$(FLOW_DIR)/top/floorplan.tcl,top_floorplan)
 
 $(TOP_PD)/2_scan.odb: $(TOP_PD)/1_floorplan.odb $(FLOW_SCAN) $(FLOW_DIR)/top/scan.tcl
@@ -268,3 +270,29 @@ route-engine:         $(ENGINE_FINAL)
 gds-engine:           $(ENGINE_GDS)
 views-engine:         $(ENGINE_ROUTED_VIEWS)
 picture-engine-route: $(ENGINE_ROUTE_PICTURE)
+
+# --------------------------------------------------------------------
+# Equivalence of the routed engine
+# --------------------------------------------------------------------
+
+# The routed netlist has stitched chains, so the reference drops the
+# scan outputs, a copy of the netlist turns them into wires, and the
+# proof holds scan_en at 0. Inputs lie one folder below the real build
+# folder, because the checker refuses links and its own folder.
+EQ_ROUTED_DIR := $(PROJECT_DIR)/build/eq/svx_engine_routed
+
+$(EQ_ROUTED_DIR)/report.json: $(PROJECT_DIR)/build/pd/svx_engine/6_final.v $(RTL_COMMON) $(RTL_ENGINE) $(TOOLS_DIR)/svx_engine.routed.eqcheck.yaml
+	@rm -rf $(EQ_ROUTED_DIR)
+	@mkdir -p $(EQ_ROUTED_DIR)/in
+	@sed -e '0,/^ *scan_out,$$/{/^ *scan_out,$$/d}' -e 's/^ output \[3:0\] scan_out;/ wire [3:0] scan_out;/' \
+	  $< > $(EQ_ROUTED_DIR)/in/svx_engine.v
+	@grep -q '^ wire \[3:0\] scan_out;' $(EQ_ROUTED_DIR)/in/svx_engine.v \
+	  || { echo "scan_out port not found in $<"; exit 1; }
+	@cd "$$(realpath $(EQ_ROUTED_DIR))" \
+	  && $(GATESYN) ref --top svx_engine $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+	       -o in/reference.v --findings in/reference.findings $(RTL_COMMON) $(RTL_ENGINE) > reference.log 2>&1 \
+	  && sed -e 's|@LIBERTY@|$(LIBERTY_LIST)|' $(TOOLS_DIR)/svx_engine.routed.eqcheck.yaml > job.yaml \
+	  && $(EQCHECK) --config job.yaml
+
+.PHONY: equivalence-routed-engine
+equivalence-routed-engine: $(EQ_ROUTED_DIR)/report.json
