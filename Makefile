@@ -56,8 +56,9 @@ early: early-svx_engine early-svx_top
 early-svx_engine: early-def-engine
 	$(SIGNOFF) run signoff/svx_engine.toml --early $(ENGINE_EARLY_DEF)
 
-# CI does not place the top, so its synthesized netlist is judged.
-early-svx_top: synth-top
+# CI does not place the top, so its synthesized netlist is judged, with
+# the routed engine's views.
+early-svx_top: synth-top views-engine
 	$(SIGNOFF) run signoff/svx_top.toml --early $(SYNTH_DIR)/svx_top/svx_top.v
 
 check-floorplan: place-engine
@@ -68,10 +69,10 @@ check-floorplan: place-engine
 # --------------------------------------------------------------------
 
 # Reference model, bench with mutants and coverage, the engine's flow
-# through global placement, equivalence of the engine netlist,
+# through placement and routing, equivalence of its routed netlist,
 # constraint checks of both levels and the floorplan targets.
 .PHONY: ci
-ci: test-model function place-engine equivalence-engine early check-floorplan
+ci: test-model function check-floorplan route-engine equivalence-routed-engine early
 
 # --------------------------------------------------------------------
 # Sign-off
