@@ -97,14 +97,16 @@
       "+test=tap",
       "+test=tables",
       "+test=bist",
-      "+test=bist +stuck_mem=g_engine[5]. +stuck_bit=9"
+      "+test=bist +stuck_mem=g_engine[5]. +stuck_bit=9",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/svx_model.py",
   "macros": [
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "svx_engine"
   ],
   "platform": "asap7",
   "flow": null,

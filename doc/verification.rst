@@ -1,0 +1,346 @@
+.. ====================================================================
+.. verification.rst: top-level testbench of the road extender
+.. ====================================================================
+
+########################################
+dorchester-svx verification
+########################################
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+The testbench ``svx_tb`` places ``svx_top`` once and drives every port
+of the functional mode. The scan inputs, ``test_mode`` and ``scan_en``
+are tied to 0. Each run is selected by the plusarg ``+test=NAME`` with
+an optional ``+seed=N``, and it ends with ``BENCH PASS`` only when no
+check has failed. A watchdog stops a run after 1 ms of simulated time.
+
+The units of the testbench are listed below.
+
+============================  ===============================================
+Unit                          Function
+============================  ===============================================
+``svx_tb``                    clocks, resets, test sequences, table loads
+``svx_tb_stream``             one track stream, queued words, random gaps
+``svx_tb_sink``               one request port, random and forced stalls
+``svx_tb_hit``                random hit bus words and the three-cycle check
+``svx_tb_axi``                AXI4-Lite master, contention pair and protocol
+                              checks
+``svx_tb_tap``                TAP master with a stoppable ``tck``
+``svx_tb_scoreboard``         event framing, reset drops and request checks
+``svx_tb_model_pkg``          bit-exact model of sections 3, 4.1 and 6 of the
+                              specification
+``svx_tb_generator_pkg``      table sets, random, module, grid and directed
+                              events
+``svx_tb_random_pkg``         the bench's own xorshift generator
+============================  ===============================================
+
+``clk`` runs at the period given by ``+period_ns`` and ``axi_clk``
+toggles on every rising edge of ``clk``, so the two have aligned rising
+edges. ``tck`` runs at 20 ns. Inputs change at the falling edge of
+``clk``.
+
+Stimulus is built by one process and every AXI access is made by one
+process, which the test sequences call through small posting tasks.
+This keeps the simulator's build of the bench short, because a task
+that waits is compiled once for each place it is called from.
+
+1.2 Reference model
+-------------------
+
+The scoreboard follows the event framing of both track inputs. When the
+last words of an event have been taken on both inputs, it passes the
+event's tracks to the model, which computes the helix, window, module
+map and range of every layer in every engine that the sector margin
+selects, merges the windows per module and forms the request words of
+both ports in merger order. Every word taken from ``req0`` and ``req1``
+is compared with the next expected word of its port. An empty word is
+compared on its ``last``, ``empty`` and ``tag`` fields only.
+
+A core reset alone makes the scoreboard discard the expected words,
+expect one closing word (``last`` and ``empty`` with the latest tag) on
+each port that had an event open, and drop the track words of both
+inputs up to the newest event that either had opened. Both resets
+together clear that framing state. The counts of tracks, events and
+non-empty requests are kept as the registers keep them and are compared
+with ``TRACKS``, ``EVENTS``, ``REQUESTS`` and ``STATUS.tag_mismatch``
+after each traffic phase.
+
+Besides the model, the bench checks the following at every edge:
+
+* ``hit_out`` equals ``hit_in`` of three edges earlier;
+* a waiting request word stays valid and unchanged;
+* no track ready and no request valid during a core reset;
+* AXI handshake outputs low during an AXI reset and at the first edge
+  after it, AXI ready low during a core reset, responses only for an
+  access in flight and held until taken;
+* TDO changes only at a falling edge of ``tck`` or at ``trst_n``.
+
+1.3 Table sets
+--------------
+
+The generator builds three table sets. Style 0 has the widest
+scattering windows (65,535 units), style 1 moderate windows that grow
+with curvature, and style 2 seeded constants with the module region
+placed anywhere in the sector, bins of 32 to 1,024 units and sector
+widths from 600 units. Styles 0 and 1 place module bins of 1,024 units
+from each sector's start and give every layer a ``zspan`` of 16,000 +
+4,000 L units. A track with zero curvature and cot then stays on one phi
+bin and one z bin in every layer, which the grid and directed events
+use to aim at modules.
+
+2 Runs
+======
+
+The runs are the plusargs entries of the design description. The table
+below gives what each covers and its simulated time at the nominal
+period.
+
+==============================  ======  ===========================================
+Run                             Time    Contents
+==============================  ======  ===========================================
+``test=workload``               63 us   three events of 1,024 tracks per stream
+                                        over all sectors, widest windows; rate and
+                                        latency figures
+``test=random,seed=1`` and 2    62 us   seeded tables, margins of 100 to 4,000
+                                        including the wrap from sector 7 to 0,
+                                        empty, one-track and unequal events, random
+                                        gaps and stalls, fillers
+``test=pipeline``               62 us   write in flight on one module in both banks,
+                                        interleaved banks, one engine saturated by
+                                        both streams (latency 20)
+``test=backpressure``           63 us   long stalls of each request port and of
+                                        both
+``test=core_reset``             81 us   resets with both ports in mid-event, with
+                                        trk0 one event ahead, during a table read;
+                                        reused tags on the same modules (P4)
+``test=axi_reset``              72 us   AXI resets during a read and a write,
+                                        release timing, AXI then core reset;
+                                        reads and writes presented together
+``test=tap``                    77 us   IDCODE, BYPASS, paused scans, both TAP
+                                        resets, BIST through the TAP, BIST against
+                                        table accesses, TAP reset in traffic
+``test=tables``                 197 us  register map, read-only and partial
+                                        writes, unmapped addresses, full table
+                                        read-back, staging, refusals, ``run``
+                                        cleared in traffic, tag mismatch
+``test=bist``                   83 us   refused start, refusals while BIST runs,
+                                        two BIST runs with tables and traffic
+                                        between them
+``test=bist`` with stuck bit    6 us    bit 9 of engine 5's macros stuck at 0, two
+                                        BIST runs with the same fail mask
+``test=protocol``               138 us  every counterexample of the protocol
+                                        models (section 3), grid events after two
+                                        BIST runs, two core resets in a row
+==============================  ======  ===========================================
+
+The twelve runs take 32 s of simulation together in the sign-off run,
+against a limit of 40 s.
+
+2.1 Reads and writes together
+-----------------------------
+
+In ``test=axi_reset`` a writer and a reader present 60 writes and 60
+reads of ``MARGIN`` with no gap between accesses. The specification
+lets either go first. Each access must be accepted within 16
+``axi_clk`` edges of its valid, and each read must return a value no
+older than the last write completed before the read was presented. The
+longest waits seen are 7 edges for both.
+
+2.2 BIST against table accesses
+-------------------------------
+
+In ``test=tap`` eight attempts start BIST through the TAP while
+back-to-back table accesses to one geometry entry run from 40 ns before
+the update of the MBIST register to well after it. The attempts
+alternate between reads and writes, and the start of the accesses moves
+by 2.3 ns per attempt. An access completed with OKAY must return the
+entry or take effect, and a refused access must return 0. Once an access
+is refused, no later one in the attempt may pass. If BIST ran, it must
+report every engine done and none failed, and some access must have
+been refused. If BIST was refused, ``bist_rejected`` must be set and the
+entry must hold the last write. The run shows 5 starts and 3
+refusals, so the design refuses some starts while a table access is in
+progress. The specification does not require the refusal, and the bench
+does not check for it.
+
+3 Model counterexamples
+=======================
+
+Every counterexample of the protocol models is a directed case of
+``test=protocol`` (the models document, section 4). Each is checked by
+the reference model like any other traffic, with the extra checks
+given below.
+
+=====  =========================================================  ==========
+Case   Stimulus and extra check                                   Result
+=====  =========================================================  ==========
+M1     trk0 sends a one-track event and two empty events while    pass
+       trk1 is held. trk0 must take exactly two words in 200
+       cycles.
+M2     trk0 ends the event with an empty word, trk1 sends a       pass
+       track for engine 0 100 cycles later. No request may
+       appear before that.
+M3     a shared last track on trk0, then trk1's empty last word   pass
+       on the next cycle, for the boundaries 4/5 and 7/0
+M4     trk1 joins after trk0 ended, once with ``run`` at 1 and    pass
+       once with ``run`` cleared after trk0's last word. The
+       event must end, and no new event may open while ``run``
+       is 0.
+M5     trk0 ends an event with a track, a core reset follows      see 7
+       before trk1 sends a word, after traffic and after a
+       power-up reset. trk0's next event is counted if it is
+       taken before trk1's drop.
+M6     as M5. trk1 must drop the cut event and both resume at     pass
+       the next.
+M7     one request in engine 0, then in engine 3, and none        pass
+       elsewhere on ``req0``
+M8     a core reset after the first of 128 requests on ``req0``   pass
+       while ``req1`` has closed its event. Exactly one closing
+       word must follow.
+M9     a shared track at every sector boundary in one event       pass
+P1     two tracks on one module four cycles apart, the second     pass
+       window inside the first, the first inside the second,
+       and overlapping
+P2     trk0 one event ahead, the last track of event n and the    pass
+       first of n+1 on one module of engine 5
+P3     the end strobe delayed by 0 to 15 cycles after the only   pass
+       track of an event
+P4     grid events with tags 255 and 0 after the first BIST and   pass
+       with 0 and 255 after the second, so both tags meet both
+       banks' BIST patterns
+P5     two events ending 1 cycle apart while the first drains     pass
+       32 requests, then a third event
+=====  =========================================================  ==========
+
+The same run ends with two core resets in a row. The first falls with
+trk0 one event ahead of trk1, and the second while trk1 alone still
+drops words of the cut events. Both inputs must drop up to the same
+event and resume together.
+
+4 Figures
+=========
+
+The workload run prints the figures below.
+
+======================  =======  ============================================
+Figure                  Value    Meaning
+======================  =======  ============================================
+``tracks_per_cycle``    2.000    tracks taken per cycle over the workload
+``engines``             8        ``NUM_ENGINES``
+``latency_cycles``      13       ``LATENCY.max`` after the workload
+======================  =======  ============================================
+
+The other runs print ``latency_cycles`` as well. The largest value over
+all runs is 20, from the saturated engine of ``test=pipeline`` and the
+random runs, and ``LATENCY.over`` is never set.
+
+5 Mutants
+=========
+
+The sign-off draws 30 mutants over all modules and 20 more in control
+logic, and a mutant is caught when some run fails or hangs. The last
+run of the bench gives the results below.
+
+=============  ======  ==========  =========  ========  =========
+Draw           Drawn   Caught      Proved     Survived  Required
+                                   equal
+=============  ======  ==========  =========  ========  =========
+all modules    30      28 (93%)    3          2         85%
+control        20      18 (90%)    3          2         70%
+=============  ======  ==========  =========  ========  =========
+
+Three survivors of the previous bench are now caught. The touched bit
+of one module of engine 4 is caught by the grid events of
+``test=protocol``, which request all 128 modules of every engine in both
+banks. The BIST address restart of engine 7 is caught by the second
+BIST of ``test=bist``, which runs over the loaded tables. The AXI read
+turn is caught by the reads and writes presented together in
+``test=axi_reset``.
+
+The remaining survivors are listed below with the reason that no test
+of the ports catches them.
+
+===============================  ============================================
+Mutant                           Reason
+===============================  ============================================
+``svx_merge.sv:142``, reset      The register's contents are used only while
+value of bit 6 of                its own valid bit is set, and that bit is
+``range_module`` in engine 7     reset. In ``test=protocol`` the first track
+                                 of engine 7 after power-up reaches module
+                                 64, the mutated reset value, and shows no
+                                 difference.
+``svx_latency_monitor.sv:45``,   The age of a track reaches 255 only if the
+saturation of ``age_q`` at 255   track stays 255 cycles in the pipeline. The
+                                 issue stage never stalls and the worst case
+                                 is 20 cycles, so no input reaches it.
+``svx_engine.sv:449``, ``ce``    The geometry macro then reads on every idle
+of engine 5's geometry macro     cycle. Its read data is registered where it
+stuck at 1                       is used, so only the macro's pins and power
+                                 change.
+``svx_register_file.sv:79``,     With it, BIST can start while a table
+``table_wait`` lost from         access waits for its macro. In
+``table_busy``                   ``test=tap`` the design refuses 3 of 8
+                                 starts against table accesses and the
+                                 mutant 1, but every access still completes
+                                 with correct data and BIST passes. The
+                                 specification refuses a start only while
+                                 ``run`` is 1 or ``idle`` is 0, and ``idle``
+                                 does not cover a table access, so no check
+                                 can require the refusal.
+===============================  ============================================
+
+6 Coverage
+==========
+
+The coverage check counts the lines and branches of the RTL that all
+runs together reach. The last run of the bench gives the figures below.
+
+==========  =================  ==========  ========
+Measure     Covered            Percent     Required
+==========  =================  ==========  ========
+lines       1,184 of 1,192     99.3%       90%
+branches    455 of 463         98.3%       90%
+==========  =================  ==========  ========
+
+Three kinds of points stay uncovered. The ``test_mode`` arms of the
+reset control are used only in shift mode, which the bench does not
+run. The latency monitor's over-limit branches need a track later than
+20 cycles, which a correct design never gives. The remaining points are
+a default arm of the configuration read and a branch each in the
+register file and the request merger that no input of the
+specification reaches in the present runs.
+
+7 Known weaknesses
+==================
+
+The bench has the following known weaknesses:
+
+* The latency of a track is seen only through ``LATENCY``, as the
+  largest value since the last clear. A single late track below the
+  largest value, or a wrong value below 20, goes unseen.
+* The workload and the style 0 tables use full-width windows, so their
+  strips and z strips mostly clip to 0 and 2047 and barely test the
+  range arithmetic. The style 1 and 2 tables cover it with narrower
+  windows, on fewer tracks.
+* The directed cases rely on the style 1 constants to aim tracks at
+  modules and boundaries. A change of those constants silently moves
+  the tracks, and only the request counts in the log show it.
+* The bench checks the ordering of reads and writes through ``MARGIN``
+  only. The age of a track and the merge pipeline registers are
+  internal and are judged only through the requests.
+* BIST is checked through ``STATUS``, ``BIST`` and ``MBIST_STATUS``.
+  Its duration, and whether it visits every address in order, are not
+  checked, because the specification gives neither.
+* The stuck bit of the macro model is set from time 0, so a passing
+  BIST followed by a failing one cannot be arranged in one run.
+* The message model requires that no input opens an event after a core
+  reset until both inputs have finished their drop (the models
+  document, section 2.5). The specification does not state this rule,
+  and the design lets trk0 open the next event while trk1 has still to
+  drop the cut one. Case M5 therefore counts such words and reports
+  them instead of failing. Both inputs still resume at the same event
+  in every case run.
