@@ -165,8 +165,15 @@ does.
   (variant M4).
 * After a core reset, neither stream opens an event until both streams
   have finished their drop. Otherwise a stream can open new events while
-  the other drops, and every further reset adds two events of distance
-  (variant M5).
+  the other drops, and in this model, which counts events rather than
+  tags, every further reset adds two events of distance (variant M5).
+  The RTL is less strict. It works out each stream's drop from the
+  latest tags and from a saturating count of the events that the other
+  stream opened, so a stream may open its next event while the other
+  still drops, and a second reset during a drop still brings both
+  inputs to the same event. The testbench's ``test=protocol`` run
+  resets twice, the second time while one input drops, and checks
+  this.
 * The drop of a stream is the newest event opened by either stream
   less the events this stream had ended. It is at most two events. The
   latest tags of the two streams can differ by two, so they are compared
@@ -340,8 +347,11 @@ The scenarios for the testbench are as follows:
   last word of stream 0. Stream 1 must be accepted, and the event must
   end.
 * M5: stream 0 ends event 0, a core reset follows before stream 1 sends
-  any word, and ``run`` is set again. Stream 1 must drop event 0, and
-  stream 0 must take no word of event 1 until that drop is done.
+  any word, and ``run`` is set again. Stream 1 must drop event 0. The
+  model's rule also holds stream 0 back until that drop is done, which
+  the RTL does not (see section 2.5), so the testbench counts and
+  reports this case and checks only that both inputs resume at the
+  same event.
 * M6: stream 0 ends event 0 with a track, and a core reset follows
   before stream 1 sends any word. Both streams must resume at event 1,
   with the words of event 0 on stream 1 dropped.

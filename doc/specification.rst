@@ -650,7 +650,8 @@ BYPASS        1111     1       every other code too
 Each engine runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) on its four macros at core clock, with all-zero and
 all-one words. The sequencer starts every engine at once. A start while
-``run`` is 1 or ``idle`` is 0 is refused and sets ``bist_rejected``.
+``run`` is 1, while ``idle`` is 0 or while a table access is in progress
+is refused and sets ``bist_rejected``.
 While BIST runs the track readies are low. ``done`` rises per engine at
 the end, and ``fail`` with it if any read differed.
 

@@ -76,3 +76,13 @@ sdc  = ["constraints/svx_top.shift.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/svx_top.bist.sdc"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
