@@ -86,3 +86,38 @@ signoff: all
 .PHONY: clean
 clean:
 	rm -rf build/*
+
+# ====================================================================
+# Project checks
+# ====================================================================
+
+# Checks that the sign-off does not make, described in doc/checks.rst.
+# Those that run the simulator or the router are in tools/tools.mk.
+
+STA          ?= sta
+STA_THREADS  ?= 4
+
+.PHONY: project-checks check-vt-engine check-vt-top check-flat-timing
+project-checks: check-scan-engine check-scan-top check-reset-rtl check-reset-engine \
+                check-bist-engine check-vt-engine check-vt-top check-skew-engine check-skew-top \
+                check-flat-timing
+
+check-vt-engine: $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) scripts/check_vt_share.py $(CHECK_ENGINE_NETLIST) --top svx_engine --limit $(SLVT_LIMIT)
+
+check-vt-top: check-top-database $(CHECK_TOP_NETLIST)
+	$(PYTHON) scripts/check_vt_share.py $(CHECK_TOP_NETLIST) --top svx_top --limit $(SLVT_LIMIT)
+
+# One run a corner, with the engine's parasitics on each copy. Until the
+# top is routed its wires and clocks are ideal.
+check-flat-timing: check-top-database $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_ENGINE_SPEF) $(CHECK_TOP_SPEF)
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(CHECKS_DIR)/flat_timing/$$corner.log; \
+	  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
+	  CHECK_ENGINE_SPEF=$(CHECK_ENGINE_SPEF) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+	  CHECK_SDC=constraints/svx_top.func.sdc CHECK_CORNER=$$corner \
+	    $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(flat timing|worst|PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
+	done; exit $$status

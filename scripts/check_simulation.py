@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+# ====================================================================
+# check_simulation.py: run a self-checking check testbench
+# ====================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+from check_netlist import MACRO_MODELS, REPO, CheckError, run_simulation, write_cell_models
+
+VERDICT = re.compile(r"^CHECK (PASS|FAIL)\b.*$", re.M)
+
+
+def rtl_files():
+    design = json.loads((REPO / "design.json").read_text())
+    return [REPO / name for name in design["files"]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("testbench", type=Path)
+    parser.add_argument("--top", required=True, help="module name of the testbench")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
+    parser.add_argument("--netlist", type=Path, action="append", default=[])
+    parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                        help="simulate COPY in place of the RTL file FILE")
+    parser.add_argument("--name", default="run", help="name of the log in the work folder")
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--simulator", required=True,
+                        help="command with {filelist} and {top}, and {plusargs} where they go")
+    arguments = parser.parse_args()
+
+    try:
+        files = write_cell_models(arguments.work / "cells") + MACRO_MODELS
+        replacements = dict(item.split("=", 1) for item in arguments.replace)
+        rtl = [Path(replacements.pop(file.name, file)) for file in rtl_files()] if arguments.rtl else []
+        if replacements:
+            raise CheckError(f"no RTL file {', '.join(replacements)} to replace")
+        files += rtl
+        files += arguments.netlist + [arguments.testbench]
+        code, output = run_simulation(arguments.simulator, files, arguments.top,
+                                      arguments.plusarg, arguments.work, arguments.name)
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        return 1
+
+    lines = [line for line in output.splitlines() if line.startswith("check:") or VERDICT.match(line)]
+    print("\n".join(lines[-40:]))
+    verdicts = VERDICT.findall(output)
+    if code != 0:
+        print("\n".join(output.splitlines()[-15:]))
+        print(f"FAIL: simulation ended with exit code {code}")
+        return 1
+    if not verdicts:
+        print(f"FAIL: no verdict in {arguments.work / (arguments.name + '.log')}")
+        return 1
+    if "FAIL" in verdicts:
+        print("FAIL: the testbench reported a failure")
+        return 1
+    print(f"PASS: {arguments.name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
