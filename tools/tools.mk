@@ -296,3 +296,151 @@ $(EQ_ROUTED_DIR)/report.json: $(PROJECT_DIR)/build/pd/svx_engine/6_final.v $(RTL
 
 .PHONY: equivalence-routed-engine
 equivalence-routed-engine: $(EQ_ROUTED_DIR)/report.json
+
+# --------------------------------------------------------------------
+# Top clock tree, routing and GDS
+# --------------------------------------------------------------------
+
+TOP_FINAL            := $(TOP_PD)/6_final.odb $(TOP_PD)/6_final.def $(TOP_PD)/6_final.v
+TOP_GDS              := $(TOP_PD)/6_final.gds
+TOP_ROUTE_PICTURE    := $(PROJECT_DIR)/doc/images/svx_top_route.png
+TOP_SHARED           := $(FLOW_DIR)/top/shared.tcl
+
+$(TOP_PD)/3_place.odb: $(TOP_SHARED)
+
+$(TOP_PD)/4_cts.odb: $(TOP_PD)/3_place.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/cts.tcl
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/cts.tcl,top_cts)
+
+$(TOP_FINAL) &: $(TOP_PD)/4_cts.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/route.tcl
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/route.tcl,top_route)
+
+# The engines come from their own GDS, and only their SRAMs stay empty.
+$(TOP_GDS): $(TOP_PD)/6_final.def $(ENGINE_GDS) $(ENGINE_ROUTED)/svx_engine.lef $(PROJECT_DIR)/scripts/top_gds.py
+	@echo "top_gds"
+	@mkdir -p $(LOG_DIR)
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(PROJECT_DIR)/scripts/top_gds.py --allow-empty 'fake.*' \
+	  --block $(ENGINE_ROUTED)/svx_engine.lef $(ENGINE_GDS) $< $@ \
+	  > $(LOG_DIR)/top_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/top_gds.log; exit 1; }
+
+$(TOP_ROUTE_PICTURE): $(TOP_PD)/6_final.def $(PROJECT_DIR)/scripts/layout_picture.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/layout_picture.py $< $@ --lef $(ENGINE_ROUTED)/svx_engine.lef \
+	  --show M6 --show M7
+
+.PHONY: cts-top route-top gds-top picture-top-route
+cts-top:           $(TOP_PD)/4_cts.odb
+route-top:         $(TOP_FINAL)
+gds-top:           $(TOP_GDS)
+picture-top-route: $(TOP_ROUTE_PICTURE)
+
+# ====================================================================
+# Project checks
+# ====================================================================
+
+# Checks that the sign-off does not make. Each rule fails on a failed
+# check and on a run that could not finish. doc/checks.rst gives their
+# pass conditions.
+
+CHECKS_DIR           ?= $(PROJECT_DIR)/build/checks
+CHECK_SCRIPTS        := $(PROJECT_DIR)/scripts
+CHECK_CASES          := $(PROJECT_DIR)/tests/cases
+
+# The scripts fill in the file list, the testbench and its plusargs.
+CHECK_RTL_SIMULATOR  := $(POPPY) sim --threads $(TOOL_THREADS) --seed 1 -f {filelist} --top {top} {plusargs}
+CHECK_GATE_SIMULATOR := $(POPPY) sim -nospecify --threads $(TOOL_THREADS) --seed 1 -f {filelist} --top {top} {plusargs}
+
+# The top's newest database, and the netlist written from it
+TOP_STAGES           := 6_final 5_route 4_cts 3_place
+TOP_DATABASE         ?= $(firstword $(wildcard $(foreach stage,$(TOP_STAGES),$(TOP_PD)/$(stage).odb)))
+TOP_STAGE            := $(basename $(notdir $(TOP_DATABASE)))
+CHECK_TOP_NETLIST    ?= $(CHECKS_DIR)/svx_top/$(TOP_STAGE).v
+CHECK_TOP_SPEF       := $(if $(filter 6_final,$(TOP_STAGE)),$(CHECKS_DIR)/svx_top/6_final.spef)
+CHECK_ENGINE_NETLIST ?= $(ENGINE_PD)/6_final.v
+CHECK_ENGINE_SPEF    := $(CHECKS_DIR)/svx_engine/6_final.spef
+
+# --------------------------------------------------------------------
+# Netlists and parasitics from the databases
+# --------------------------------------------------------------------
+
+$(CHECK_ENGINE_SPEF): $(ENGINE_PD)/6_final.odb $(CHECK_SCRIPTS)/check_database_views.tcl
+	@mkdir -p $(@D)
+	@CHECK_DATABASE=$< CHECK_NETLIST=$(@D)/6_final.v CHECK_SPEF=$@ \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_database_views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -n 20 $(@D)/views.log; exit 1; }
+
+$(CHECKS_DIR)/svx_top/%.v: $(TOP_PD)/%.odb $(CHECK_SCRIPTS)/check_database_views.tcl
+	@mkdir -p $(@D)
+	@CHECK_DATABASE=$< CHECK_NETLIST=$@ CHECK_SPEF=$(if $(filter 6_final,$*),$(@D)/6_final.spef) \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_database_views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -n 20 $(@D)/views.log; exit 1; }
+
+$(CHECKS_DIR)/svx_top/6_final.spef: $(CHECKS_DIR)/svx_top/6_final.v
+
+.PHONY: check-top-database
+check-top-database:
+	@test -n "$(TOP_DATABASE)" || { echo "FAIL: no database of svx_top in $(TOP_PD)"; exit 1; }
+	@echo "svx_top: $(TOP_DATABASE)"
+
+# --------------------------------------------------------------------
+# Scan shift
+# --------------------------------------------------------------------
+
+.PHONY: check-scan-engine check-scan-top
+check-scan-engine: $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan_shift.py $(CHECK_ENGINE_NETLIST) --top svx_engine --clock clk \
+	  --chains 4 --work $(CHECKS_DIR)/scan_engine --simulator "$(CHECK_GATE_SIMULATOR)"
+
+check-scan-top: check-top-database $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan_shift.py $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST) --top svx_top \
+	  --clock tck --chains 36 --work $(CHECKS_DIR)/scan_top --simulator "$(CHECK_GATE_SIMULATOR)"
+
+# --------------------------------------------------------------------
+# Reset and memory BIST
+# --------------------------------------------------------------------
+
+.PHONY: check-reset-rtl check-reset-engine check-bist-engine
+check-reset-rtl:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_reset_tb.sv --top check_reset_tb --rtl \
+	  --name reset_top --work $(CHECKS_DIR)/reset --simulator "$(CHECK_RTL_SIMULATOR)"
+
+check-reset-engine: $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_engine_tb.sv --top check_engine_tb \
+	  --netlist $(CHECK_ENGINE_NETLIST) --plusarg +test=reset \
+	  --name reset_engine --work $(CHECKS_DIR)/reset --simulator "$(CHECK_GATE_SIMULATOR)"
+
+# A clean run must pass and a stuck data bit in each macro must fail.
+BIST_MACROS := u_geometry u_scattering u_bank0 u_bank1
+
+check-bist-engine: $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_engine_tb.sv --top check_engine_tb \
+	  --netlist $(CHECK_ENGINE_NETLIST) --plusarg +test=bist \
+	  --name bist --work $(CHECKS_DIR)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
+	$(foreach macro,$(BIST_MACROS),$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_engine_tb.sv \
+	  --top check_engine_tb --netlist $(CHECK_ENGINE_NETLIST) --plusarg +test=bist \
+	  --plusarg +stuck_mem=$(macro) --plusarg +stuck_bit=9 --plusarg +expect_fail \
+	  --name bist_stuck_$(macro) --work $(CHECKS_DIR)/bist --simulator "$(CHECK_GATE_SIMULATOR)" &&) true
+
+# --------------------------------------------------------------------
+# Clock skew
+# --------------------------------------------------------------------
+
+# One session a corner, from the routed database and its parasitics
+define run_skew_check
+	@mkdir -p $(CHECKS_DIR)/skew
+	@CHECK_DATABASE=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(3) CHECK_CORNER=$(4) CHECK_LIBS="$(5)" \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_clock_skew.tcl \
+	  > $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log 2>&1; \
+	  status=$$?; grep -E '^(clock|macro|register|block|all|PASS|FAIL)' $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log \
+	  || tail -n 20 $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log; exit $$status
+endef
+
+.PHONY: check-skew-engine check-skew-top
+check-skew-engine: $(CHECK_ENGINE_SPEF)
+	$(call run_skew_check,$(ENGINE_PD)/6_final.odb,$(CHECK_ENGINE_SPEF),$(PROJECT_DIR)/constraints/svx_engine.func.sdc,slow)
+	$(call run_skew_check,$(ENGINE_PD)/6_final.odb,$(CHECK_ENGINE_SPEF),$(PROJECT_DIR)/constraints/svx_engine.func.sdc,fast)
+
+# The top's tree is judged only once the top is routed.
+check-skew-top: check-top-database
+	@test "$(TOP_STAGE)" = 6_final || { echo "FAIL: svx_top is not routed, newest database $(TOP_STAGE)"; exit 1; }
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(CHECKS_DIR)/svx_top/6_final.v
+	$(call run_skew_check,$(TOP_PD)/6_final.odb,$(CHECKS_DIR)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,slow,$(ENGINE_ROUTED)/svx_engine_slow.lib)
+	$(call run_skew_check,$(TOP_PD)/6_final.odb,$(CHECKS_DIR)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,fast,$(ENGINE_ROUTED)/svx_engine_fast.lib)
