@@ -454,6 +454,11 @@ sector order, each engine's in module order, one word per cycle. It sets
 on a port gives one word with ``last`` and ``empty`` set and the event's
 tag. ``req*_valid`` stays high until the word is taken.
 
+A merger serves one engine at a time, and the ready it gives that
+engine depends on its own registers alone, so no path runs from one
+engine's request word to another engine's ready. An engine with no
+request for the event costs the port one cycle.
+
 7 Register port
 ===============
 

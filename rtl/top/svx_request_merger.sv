@@ -63,8 +63,11 @@ module svx_request_merger
   logic [7:0]              port_tag_q;
 
   logic                    out_space;
-  logic                    hold_free;
-  logic [COUNT-1:0]        consume;
+  logic                    take_ready;
+  logic                    current_valid;
+  logic [REQUEST_BITS-1:0] current_data;
+  logic                    current_final;
+  logic                    consume;
   logic                    accept;
   logic                    accept_final;
   logic [REQUEST_BITS-1:1] accept_data;
@@ -72,63 +75,41 @@ module svx_request_merger
   logic [7:0]              finish_tag;
   logic [INDEX_BITS-1:0]   next_current;
 
-  // Output space depends on registers only, so the engines' ready does
-  // not wait for the port's ready.
-  assign out_space = out_count_q != 2'd2;
-  assign hold_free = !hold_valid_q || out_space;
+  // The current engine's ready depends on registers alone, so that no
+  // path runs from one engine's request word to another engine's ready
+  // across the spine. An engine with nothing to send costs one cycle.
+  assign out_space  = out_count_q != 2'd2;
+  assign take_ready = rst_n && !closing_q && out_space && !(hold_valid_q && hold_final_q);
 
-  // From the current engine on, empty last words are skipped in the
-  // same cycle, and the first engine with a request word or no word
-  // ends the scan.
   always_comb begin
-    logic stop;
-    stop         = closing_q || !rst_n;
-    consume      = '0;
-    accept       = 1'b0;
-    accept_final = 1'b0;
-    accept_data  = '0;
-    finish_empty = 1'b0;
-    finish_tag   = '0;
-    next_current = current_q;
+    current_valid = 1'b0;
+    current_data  = '0;
     for (int p = 0; p < COUNT; p++) begin
-      if (!stop && (p >= int'(current_q))) begin
-        if (!own_valid[p]) begin
-          stop = 1'b1;
-        end else if (own_data[p][REQ_EMPTY]) begin
-          if (own_data[p][REQ_LAST] && (p == COUNT - 1)) begin
-            if (out_space && !(hold_valid_q && hold_final_q)) begin
-              consume[p]   = 1'b1;
-              finish_empty = 1'b1;
-              finish_tag   = own_data[p][REQ_TAG +: 8];
-              next_current = '0;
-            end
-            stop = 1'b1;
-          end else begin
-            consume[p] = 1'b1;
-            if (own_data[p][REQ_LAST])
-              next_current = INDEX_BITS'(p + 1);
-            else
-              stop = 1'b1;
-          end
-        end else begin
-          if (hold_free) begin
-            consume[p]   = 1'b1;
-            accept       = 1'b1;
-            accept_data  = own_data[p][REQUEST_BITS-1:1];
-            accept_final = own_data[p][REQ_LAST] && (p == COUNT - 1);
-            if (own_data[p][REQ_LAST])
-              next_current = (p == COUNT - 1) ? '0 : INDEX_BITS'(p + 1);
-          end
-          stop = 1'b1;
-        end
+      if (current_q == INDEX_BITS'(p)) begin
+        current_valid = own_valid[p];
+        current_data  = own_data[p];
       end
     end
+  end
+
+  assign current_final = current_q == INDEX_BITS'(COUNT - 1);
+  assign consume       = take_ready && current_valid;
+  assign accept        = consume && !current_data[REQ_EMPTY];
+  assign accept_final  = current_data[REQ_LAST] && current_final;
+  assign accept_data   = current_data[REQUEST_BITS-1:1];
+  assign finish_empty  = consume && current_data[REQ_EMPTY] && current_data[REQ_LAST] && current_final;
+  assign finish_tag    = current_data[REQ_TAG +: 8];
+
+  always_comb begin
+    next_current = current_q;
+    if (consume && current_data[REQ_LAST])
+      next_current = current_final ? '0 : current_q + INDEX_BITS'(1);
   end
 
   always_comb begin
     eng_req_ready = '0;
     for (int p = 0; p < COUNT; p++)
-      eng_req_ready[FIRST + p] = consume[p];
+      eng_req_ready[FIRST + p] = take_ready && (current_q == INDEX_BITS'(p));
   end
 
   // ------------------------------------------------------------------
