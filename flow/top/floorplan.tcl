@@ -5,9 +5,10 @@
 set design_name svx_top
 source [file join [file dirname [info script]] .. common.tcl]
 
-set engine_dir [setting ENGINE_RESULTS_DIR $repo_dir/build/pd/svx_engine]
-lappend extra_lefs $engine_dir/svx_engine.lef
-lappend extra_libs $engine_dir/svx_engine_slow.lib
+set engine_dir   [setting ENGINE_RESULTS_DIR $repo_dir/build/pd/svx_engine]
+set engine_views [setting ENGINE_VIEWS_DIR $engine_dir/routed]
+lappend extra_lefs $engine_views/svx_engine.lef
+lappend extra_libs $engine_views/svx_engine_slow.lib
 
 # --------------------------------------------------------------------
 # Netlist
@@ -250,13 +251,13 @@ add_pdn_stripe -grid top_grid -layer M9 -width 1.600 -spacing 1.400 -pitch $stra
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
 add_pdn_connect -grid top_grid -layers {M5 M6}
-add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name engine_grid -voltage_domains CORE -macro -cells svx_engine \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid engine_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid engine_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

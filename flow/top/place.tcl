@@ -4,10 +4,12 @@
 
 set design_name svx_top
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] shared.tcl]
 source [file join [file dirname [info script]] .. scan.tcl]
 
-set engine_dir [setting ENGINE_RESULTS_DIR $repo_dir/build/pd/svx_engine]
-lappend extra_libs $engine_dir/svx_engine_slow.lib
+set engine_dir   [setting ENGINE_RESULTS_DIR $repo_dir/build/pd/svx_engine]
+set engine_views [setting ENGINE_VIEWS_DIR $engine_dir/routed]
+lappend extra_libs $engine_views/svx_engine_slow.lib
 
 load_stage 2_scan
 load_constraints
@@ -45,31 +47,7 @@ repair_design
 
 repair_timing -setup
 
-# The legalizer keeps every cell outside a group out of its fence. The
-# buffers and inverters that placement and repair put inside a fence
-# therefore join its group, so they are not pushed out across the
-# engines.
-set block [ord::get_db_block]
-set adopted 0
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      lassign [$inst getOrigin] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr adopted
-      }
-    }
-  }
-}
-puts "fences: $adopted cells joined the group of their fence"
+adopt_fenced_cells
 
 detailed_placement
 
