@@ -25,8 +25,14 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 005  engine  clock tree  +23.2     0        +6.7     n/a              n/a  6,809 um2, 2,717 um2
 005  engine  global      +14.5     0        +8.4     0                n/a  6,809 um2, 2,737 um2
 005  engine  routed      +19.8     0        +8.3     0                0    6,809 um2, 2,737 um2
+007  top     placement   -7.9      -7.9     -5.9     1 edge           n/a  82,192 um2, 2,599 um2
+007  top     clock tree  -92.5     -1,989   +5.7     n/a              n/a  82,192 um2, 2,749 um2
+007  top     global      -92.9     -3,752   +2.9     0                n/a  82,192 um2, 3,132 um2
+007  top     routed      -61.8     -2,566   +6.7     0                0    82,192 um2, 3,132 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 003 gives its best variant. The layout of both levels is built with
-the layout targets described in the tools folder, and runs 001, 004 and 005
-are what those targets give today.
+the layout targets described in the tools folder, and runs 001, 005 and 007
+are what those targets give today. Run 007 replaces the placement of run
+004 with one built from the routed engine, and its routed row leaves out
+three bump landings that reach past the die edge.

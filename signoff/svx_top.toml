@@ -2,11 +2,21 @@
 # svx_top.toml: sign-off configuration of the top level
 # ------------------------------------------------------------------
 
-include = "signoff/svx_top.limits.toml"
+include = ["signoff/svx_top.limits.toml", "signoff/svx_top.sources.toml"]
 design  = "design.json"
 
 [vars]
 engine_views = "build/pd/svx_engine/routed"
+
+[files]
+synth = "build/synth/svx_top/svx_top.v"
+def   = "build/pd/svx_top/6_final.def"
+gds   = "build/pd/svx_top/6_final.gds"
+
+# the feed points are committed with their generator
+[[rebuilt]]
+committed = "signoff/svx_top.sources.toml"
+built     = "build/pd/svx_top/ir_sources.toml"
 
 # ------------------------------------------------------------------
 # Macros
