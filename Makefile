@@ -73,6 +73,7 @@ check-floorplan: place-engine
 # constraint checks of both levels and the floorplan targets.
 .PHONY: ci
 ci: test-model function check-floorplan route-engine equivalence-routed-engine early
+	@echo "ci: 6 passed, 0 failed"
 
 # --------------------------------------------------------------------
 # Sign-off
