@@ -96,3 +96,95 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# Bits 127:90 of a track word are reserved, and AXI address bits 1:0
+# select no register (specification, sections 2.2 and 7.1).
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axi_araddr[0]",
+  "s_axi_araddr[1]",
+  "s_axi_awaddr[0]",
+  "s_axi_awaddr[1]",
+  "trk0_data[90]",
+  "trk0_data[91]",
+  "trk0_data[92]",
+  "trk0_data[93]",
+  "trk0_data[94]",
+  "trk0_data[95]",
+  "trk0_data[96]",
+  "trk0_data[97]",
+  "trk0_data[98]",
+  "trk0_data[99]",
+  "trk0_data[100]",
+  "trk0_data[101]",
+  "trk0_data[102]",
+  "trk0_data[103]",
+  "trk0_data[104]",
+  "trk0_data[105]",
+  "trk0_data[106]",
+  "trk0_data[107]",
+  "trk0_data[108]",
+  "trk0_data[109]",
+  "trk0_data[110]",
+  "trk0_data[111]",
+  "trk0_data[112]",
+  "trk0_data[113]",
+  "trk0_data[114]",
+  "trk0_data[115]",
+  "trk0_data[116]",
+  "trk0_data[117]",
+  "trk0_data[118]",
+  "trk0_data[119]",
+  "trk0_data[120]",
+  "trk0_data[121]",
+  "trk0_data[122]",
+  "trk0_data[123]",
+  "trk0_data[124]",
+  "trk0_data[125]",
+  "trk0_data[126]",
+  "trk0_data[127]",
+  "trk1_data[90]",
+  "trk1_data[91]",
+  "trk1_data[92]",
+  "trk1_data[93]",
+  "trk1_data[94]",
+  "trk1_data[95]",
+  "trk1_data[96]",
+  "trk1_data[97]",
+  "trk1_data[98]",
+  "trk1_data[99]",
+  "trk1_data[100]",
+  "trk1_data[101]",
+  "trk1_data[102]",
+  "trk1_data[103]",
+  "trk1_data[104]",
+  "trk1_data[105]",
+  "trk1_data[106]",
+  "trk1_data[107]",
+  "trk1_data[108]",
+  "trk1_data[109]",
+  "trk1_data[110]",
+  "trk1_data[111]",
+  "trk1_data[112]",
+  "trk1_data[113]",
+  "trk1_data[114]",
+  "trk1_data[115]",
+  "trk1_data[116]",
+  "trk1_data[117]",
+  "trk1_data[118]",
+  "trk1_data[119]",
+  "trk1_data[120]",
+  "trk1_data[121]",
+  "trk1_data[122]",
+  "trk1_data[123]",
+  "trk1_data[124]",
+  "trk1_data[125]",
+  "trk1_data[126]",
+  "trk1_data[127]"
+]
+reason = "reserved track word bits and the byte address bits of the register port"
