@@ -29,6 +29,7 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 007  top     clock tree  -92.5     -1,989   +5.7     n/a              n/a  82,192 um2, 2,749 um2
 007  top     global      -92.9     -3,752   +2.9     0                n/a  82,192 um2, 3,132 um2
 007  top     routed      -61.8     -2,566   +6.7     0                0    82,192 um2, 3,132 um2
+008  engine  routed      +22.5     0        +8.1     0                0    6,809 um2, 2,738 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 003 gives its best variant. The layout of both levels is built with
