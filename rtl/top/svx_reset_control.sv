@@ -113,11 +113,12 @@ module svx_reset_control (
   // Outputs and test bypass
   // ------------------------------------------------------------------
 
-  // In test mode the rst_n pin drives the core resets directly, so the
-  // tester controls them and no scanned register is held by a synchronizer.
-  assign core_rst_n      = test_mode ? rst_n : core_reset_n;
-  assign axi_core_rst_n  = test_mode ? rst_n : axi_view_n;
+  // In test mode the core resets are held released, so that no scanned
+  // register is held by a synchronizer and the rst_n pin reaches only
+  // its own synchronizer. Scan loads every state the tester needs.
+  assign core_rst_n      = core_reset_n | test_mode;
+  assign axi_core_rst_n  = axi_view_n | test_mode;
   assign axi_slave_rst_n = axi_reset_n;
-  assign framing_clear   = test_mode ? ~rst_n : ~core_reset_n & ~axi_reset_core_n;
+  assign framing_clear   = ~test_mode & ~core_reset_n & ~axi_reset_core_n;
 
 endmodule
