@@ -5,6 +5,9 @@
 include = ["signoff/svx_top.limits.toml", "signoff/svx_top.sources.toml"]
 design  = "design.json"
 
+# axi_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["axi_clk", "clk"]]
+
 [vars]
 engine_views = "build/pd/svx_engine/routed"
 
@@ -188,3 +191,33 @@ names  = [
   "trk1_data[127]"
 ]
 reason = "reserved track word bits and the byte address bits of the register port"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the core reset pin passes a two-stage synchronizer on clk and reaches nothing else"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_reset_control.u_axi_reset_sync.first_stage", "u_reset_control.u_axi_reset_sync.second_stage"]
+reason = "the AXI reset asserts at once and releases through two stages on axi_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_control.u_axi_reset_sync.second_stage"]
+reason = "the synchronized AXI reset is sampled again on clk for the framing state"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_sequencer.busy", "u_bist_sequencer.done_vector", "u_bist_sequencer.fail_vector", "u_register_file.bist_rejected_flag", "u_tap.mbist_start_toggle"]
+reason = "BIST start and status between tck and clk, each bit on its own two stages; the status is read once running has fallen"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP's own flip-flops asynchronously from TRST, and its release is bounded against tck by the constraints"
