@@ -118,9 +118,13 @@ def main():
         sources = engine_sources(nets, components, float(size.group(1)), float(size.group(2)))
         layer_note = "V6 landings of copy 0"
 
-    # Every top point must lie on a shape of its own net, so that the
-    # floorplan and this file cannot drift apart unseen.
+    # Every top point must lie inside the die, on a shape of its own net,
+    # so that the floorplan and this file cannot drift apart unseen.
     if args.level == "top":
+        outside = [(net, point) for net, points in sources.items() for point in points
+                   if not (die[0] <= point[1] <= die[2] and die[1] <= point[2] <= die[3])]
+        if outside:
+            sys.exit(f"{len(outside)} points lie outside the die, first {outside[0]}")
         stray = [(net, point) for net, points in sources.items() for point in points
                  if not on_net(nets, net, *point)]
         if stray:

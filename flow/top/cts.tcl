@@ -115,6 +115,42 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------
+# Test clock into the AXI mux
+# --------------------------------------------------------------------
+
+# The tck tree takes the AXI mux as one of its sinks and reaches it
+# through a branch of its own, about 180 ps (FF) after the core mux,
+# which takes tck at the port. In shift mode hold repair then padded every
+# path from the core registers into the AXI slave, and the pads cost
+# those paths their setup in functional mode. The AXI mux therefore takes
+# tck at the port as well, and the branch that fed it is removed.
+set tck_net [[$block findBTerm tck] getNet]
+set axi_mux [$block findInst u_axi_clk_mux.u_mux]
+set branch_net "NULL"
+foreach iterm [$axi_mux getITerms] {
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal] && $net ne "NULL" && [string match clknet_*tck [$net getName]]} {
+    set branch_net $net
+    $iterm disconnect
+    $iterm connect $tck_net
+  }
+}
+if {$branch_net eq "NULL" && [lsearch [lmap iterm [$tck_net getITerms] {$iterm getInst}] $axi_mux] < 0} {
+  error "u_axi_clk_mux.u_mux takes tck neither from the port nor from the tck tree"
+}
+
+set removed 0
+while {$branch_net ne "NULL" && [llength [$branch_net getITerms]] == 1} {
+  set driver [[lindex [$branch_net getITerms] 0] getInst]
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $branch_net
+  incr removed
+  set branch_net [expr {$input_net eq $tck_net ? "NULL" : $input_net}]
+}
+puts "tck into the AXI mux: taken at the port, $removed branch buffers removed"
+
+# --------------------------------------------------------------------
 # Constraints after the tree
 # --------------------------------------------------------------------
 
@@ -170,6 +206,121 @@ estimate_parasitics -placement
 set axi_mean [mean_clock_arrival axi_clk slow]
 puts [format "axi_clk delay: %d buffers of %.1f ps, mean arrival %.1f ps against %.1f ps of clk at SS" \
   [expr {$remaining + 2}] $step $axi_mean $clk_mean]
+
+# --------------------------------------------------------------------
+# Input stage clock
+# --------------------------------------------------------------------
+
+# The track budget counts from the late arrival at the reference register
+# and the input stage captures at its early arrival, so the 5% derates on
+# about 490 ps of tree cost every track path some 50 ps. Registers that
+# the track ports reach with little slack move from their leaf net to a
+# buffer behind it, of the slowest flavour that keeps their midpoint
+# arrival at SS within skew_limit of the mean. Sign-off holds port
+# registers within 30 ps of the mean at every corner.
+set skew_cells  {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set skew_limit  25.0
+set skew_slack  10.0
+set skew_margin 20.0
+
+proc clock_midpoint {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc latest_midpoint {pins scene} {
+  tcl::mathfunc::max {*}[lmap pin $pins {clock_midpoint $pin $scene}]
+}
+
+# worst setup slack from the pins to registers outside the input stage
+proc launch_slack {pins} {
+  set worst 1e6
+  foreach pin $pins {
+    foreach path [find_timing_paths -from $pin -path_delay max -scenes slow \
+                    -group_path_count 50 -endpoint_path_count 1] {
+      set end [$path pin]
+      if {![$end is_top_level_port] && [get_full_name [$end instance]] in $::late_registers} {
+        continue
+      }
+      set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+set late_registers {}
+foreach path [find_timing_paths -from [get_ports trk*] -path_delay max -scenes slow \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$skew_slack * 1e-12}]] {
+  set end [$path pin]
+  if {![$end is_top_level_port] && [regexp {^S?DFF|^SDFH} [get_property [$end instance] ref_name]]} {
+    lappend late_registers [get_full_name [$end instance]]
+  }
+}
+set late_registers [lsort -unique $late_registers]
+
+set leaf_groups [dict create]
+foreach name $late_registers {
+  set pin [get_pins $name/CLK]
+  dict lappend leaf_groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+
+set skew_count 0
+dict for {leaf pins} $leaf_groups {
+  set mean  [mean_clock_arrival clk slow]
+  set start [latest_midpoint $pins slow]
+  set slack [launch_slack $pins]
+  if {$start + 10.0 > $mean + $skew_limit || $slack < $skew_limit + $skew_margin} {
+    puts [format "input stage: %s stays on its leaf, %.1f ps past the mean, %.1f ps of launch slack" \
+      $leaf [expr {$start - $mean}] $slack]
+    continue
+  }
+
+  insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $pins -buffer_name input_skew -net_name input_skew
+  set skew_net [$block findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]]
+  set skew_inst [[$skew_net getFirstOutput] getInst]
+  set fitted ""
+  foreach cell $skew_cells {
+    $skew_inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    if {[latest_midpoint $pins slow] <= $mean + $skew_limit} {
+      set fitted $cell
+      break
+    }
+  }
+
+  if {$fitted eq ""} {
+    set leaf_net [$block findNet $leaf]
+    foreach iterm [$skew_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+    odb::dbInst_destroy $skew_inst
+    odb::dbNet_destroy $skew_net
+    estimate_parasitics -placement
+    puts [format "input stage: %s stays on its leaf, no buffer keeps it within %.0f ps" $leaf $skew_limit]
+    continue
+  }
+  incr skew_count
+  puts [format "input stage: %d registers of %s behind %s, %.1f ps later, %.1f ps past the mean at SS" \
+    [llength $pins] $leaf $fitted [expr {[latest_midpoint $pins slow] - $start}] \
+    [expr {[latest_midpoint $pins slow] - $mean}]]
+}
+
+adopt_fenced_cells
+detailed_placement
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  set mean [mean_clock_arrival clk $scene]
+  set offsets [lmap name $late_registers {expr {[clock_midpoint [get_pins $name/CLK] $scene] - $mean}}]
+  puts [format "input stage at %s: %d registers, %d buffers, %.1f to %.1f ps from the mean of %.1f ps" \
+    $scene [llength $late_registers] $skew_count \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+}
 
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast

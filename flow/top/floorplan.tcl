@@ -32,24 +32,36 @@ set engine_master [[ord::get_db] findMaster svx_engine]
 set engine_width  [expr {double([$engine_master getWidth]) / $unit}]
 set engine_height [expr {double([$engine_master getHeight]) / $unit}]
 
-# Two columns of four engines around a spine of 48 um, 2.9 um from the
-# die's east and west edges, with channels under 12 um. For the engine
-# of 87.264 x 78.030 um this gives
+# Two columns of four engines around the spine, 2.9 um from the die's
+# east and west edges, with channels under 12 um. The spine needs 48 um,
+# but the die must also hold every bump landing of the 50 um array. With
+# 48 um the die would end at 228.36 um, the last bump column stands at
+# x = 225 um, and its VSS landings reach 8 um east of it to 233.0 um. The
+# spine takes the difference, so for the engine of 87.264 x 78.030 um
 #
-#   width   2.916 + 87.264 + 48.006 + 87.264 + 2.916     228.366 um (4,229 sites)
+#   width   2.916 + 87.264 + 52.650 + 87.264 + 2.916     233.010 um (4,315 sites)
 #   height  6.336 + 3 x 89.664 + 78.030 + 6.552          359.910 um (1,333 rows)
 #
 # The engine pitch is kept on a 0.192 um grid, where the engine's M4 and
 # M6 pins meet the top's tracks, and leaves channels of 11.634 um.
 set edge_margin   2.916
-set spine_width   48.0
+set spine_minimum 48.0
 set engine_bottom 6.336
 set top_margin    6.5
 set pin_grid      0.192
+set bump_pitch    50.0
+set bump_offset   25.0
+set pad_half      8.0
 set engine_pitch  [expr {ceil(($engine_height + 11.5) / $pin_grid) * $pin_grid}]
-set die_width     [expr {ceil((2 * ($edge_margin + $engine_width) + $spine_width) / $site_width) * $site_width}]
 set die_height    [expr {ceil(($engine_bottom + 3 * $engine_pitch + $engine_height + $top_margin) \
                               / $row_height) * $row_height}]
+
+set columns_width [expr {2 * ($edge_margin + $engine_width)}]
+set last_bump_x   [expr {$bump_offset + floor(($columns_width + $spine_minimum - $bump_offset) / $bump_pitch) * $bump_pitch}]
+set die_width     [expr {ceil(max($columns_width + $spine_minimum, $last_bump_x + $pad_half) / $site_width) * $site_width}]
+set spine_width   [expr {$die_width - $columns_width}]
+puts [format "die %.3f x %.3f um, spine %.3f um, last bump column at %.1f um" \
+  $die_width $die_height $spine_width $last_bump_x]
 set core_margin   0.540
 
 initialize_floorplan \
@@ -241,8 +253,6 @@ foreach {net x} $columns {
 # M8 and M9 cross many times between bumps. Under every bump column a
 # VDD strap runs 1.5 um west of the bump centre and a VSS strap 1.5 um
 # east of it.
-set bump_pitch  50.0
-set bump_offset 25.0
 set strap_pitch 12.5
 add_pdn_stripe -grid top_grid -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.000
 add_pdn_stripe -grid top_grid -layer M9 -width 1.600 -spacing 1.400 -pitch $strap_pitch \
@@ -268,7 +278,6 @@ pdngen
 # Bumps sit at 25 + 50k um from the lower-left corner, VDD where the row
 # and column indices add up to an even number. Under each one the strap
 # of its net widens away from the other net's strap to cover the pad.
-set pad_half 8.0
 set strap_gap 0.7
 set m9 [[ord::get_db_tech] findLayer M9]
 set landings 0

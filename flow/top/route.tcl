@@ -46,11 +46,14 @@ foreach mode {shift bist} {
 
 # Signals and clocks stop at M7, and M8 and M9 carry only the supply.
 # Over the engines the top has M7 alone, so the spine and the channels
-# take every horizontal wire.
+# take every horizontal wire. M3 keeps more of its tracks than M4,
+# because its vertical wires turn at the engine corners beside the
+# middle west channel, where the only edge over capacity was found.
 set top_layer M7
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2    0.20
-set_global_routing_layer_adjustment M3-M4 0.15
+set_global_routing_layer_adjustment M3    0.10
+set_global_routing_layer_adjustment M4    0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # The database keeps the congestion markers of the placement's trial
@@ -87,6 +90,74 @@ repair_timing -hold -hold_margin 5 -setup_margin 5
 # Repairs move and add cells, so their nets are legalized and routed
 # again before the detailed route.
 global_route -start_incremental
+
+# --------------------------------------------------------------------
+# Repeaters into the engines
+# --------------------------------------------------------------------
+
+# scan_en and test_mode are constant in every mode, so timing sees no
+# slew on their nets and no repair buffers them, and the scan_en branch
+# to the north engines ran 316 um from one BUFx3. Every net into an
+# engine that reaches further than repeater_reach from its driver gets a
+# chain of repeaters, one for each repeater_reach, placed on the line
+# from the driver to the middle of its loads.
+set repeater_cell  BUFx4f_ASAP7_75t_R
+set repeater_reach 100.0
+set unit [$block getDbUnitsPerMicron]
+
+proc add_repeaters {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set load_x [expr {$load_x + double($x) / [llength $loads]}]
+    set load_y [expr {$load_y + double($y) / [llength $loads]}]
+  }
+  set reach [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $::unit}]
+  set count [expr {int(ceil($reach / $::repeater_reach)) - 1}]
+  set pins [lmap iterm $loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+  for {set index $count} {$index > 0} {incr index -1} {
+    set share [expr {double($index) / ($count + 1)}]
+    set x [expr {($driver_x + $share * ($load_x - $driver_x)) / $::unit}]
+    set y [expr {($driver_y + $share * ($load_y - $driver_y)) / $::unit}]
+    insert_buffer -buffer_cell $::repeater_cell -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name engine_repeater -net_name engine_repeater
+    set repeater [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+    set pins [list [$repeater getName]/A]
+  }
+  return [expr {max($count, 0)}]
+}
+
+set engine_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "svx_engine"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"
+        && ![string match clknet_* [$net getName]]} {
+      lappend engine_nets [$net getName]
+    }
+  }
+}
+set repeaters 0
+set repeated_nets 0
+foreach name [lsort -unique $engine_nets] {
+  set added [add_repeaters [$block findNet $name]]
+  if {$added > 0} {
+    incr repeaters $added
+    incr repeated_nets
+  }
+}
+puts "repeaters into the engines: $repeaters on $repeated_nets nets"
+
 adopt_fenced_cells
 detailed_placement
 global_route -end_incremental
@@ -99,10 +170,8 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 report_stage 5_global_route
 save_stage 5_global_route
 
-# The request mergers scan the engines' valid words in one cycle, and
-# the path from one engine's request to another's ready misses by about
-# 95 ps at SS. The detailed route therefore starts from a global route
-# that misses setup by no more than 100 ps and hold by no more than 2.
+# The detailed route starts only from a global route that misses setup
+# by no more than 100 ps and hold by no more than 2.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 if {$setup_slack < -100.0 || $hold_slack < -2.0} {
@@ -143,23 +212,13 @@ global_connect
 
 save_stage 5_route
 
-# The bump column at x = 225 um overhangs the die's east edge, and the
-# VSS landings under it reach 4.6 um past the edge, where the feed
-# points of the drop analysis lie. The router marks each such landing.
-# Those markers are counted apart and every other marker stops the run.
-set report [open $reports_dir/5_route_drc.rpt r]
-set markers [regexp -all -inline {violation type: [^\n]+\n\s*srcs: [^\n]*} [read $report]]
-close $report
-set landings 0
 set violations 0
-foreach marker $markers {
-  if {[regexp {Outside Die\n\s*srcs: net:(VDD|VSS)\s*$} $marker]} {
-    incr landings
-  } else {
-    incr violations
-  }
+if {[file exists $reports_dir/5_route_drc.rpt]} {
+  set report [open $reports_dir/5_route_drc.rpt r]
+  set violations [regexp -all {violation type:} [read $report]]
+  close $report
 }
-puts "router violations: $violations, bump landings past the die edge: $landings"
+puts "router violations: $violations"
 if {$violations > 0} {
   error "$violations router violations left, see $reports_dir/5_route_drc.rpt"
 }
