@@ -30,6 +30,10 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 007  top     global      -92.9     -3,752   +2.9     0                n/a  82,192 um2, 3,132 um2
 007  top     routed      -61.8     -2,566   +6.7     0                0    82,192 um2, 3,132 um2
 008  engine  routed      +22.5     0        +8.1     0                0    6,809 um2, 2,738 um2
+009  top     placement   +4.8      0        -7.0     2 edges          n/a  83,864 um2, 2,683 um2
+009  top     clock tree  -81.6     -2,117   +8.5     n/a              n/a  83,864 um2, 2,814 um2
+009  top     global      -34.7     -185     +7.4     0                n/a  83,864 um2, 3,000 um2
+009  top     routed      -18.9     -46.7    +4.9     0                0    83,864 um2, 3,000 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 003 gives its best variant. The layout of both levels is built with
