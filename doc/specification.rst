@@ -696,10 +696,18 @@ Item                               Value
 =================================  ==========================================
 macros                             2 x 16.72 x 21.60 um plus 2 x 8.36 x 33.60
                                    um, 1,285 um2
+cell area with scan flip-flops     2,546 um2 at synthesis
 starting utilization               53% of the row area after macros and halos
-routing layers                     M1 to M6
-supply pins                        the M6 straps of VDD and VSS
+outline                            87.264 x 78.030 um (1,596 sites by 285
+                                   rows of core)
+routing layers                     M1 to M6 (signals from M2, clock from M4)
+supply pins                        the M6 straps of VDD and VSS, 0.544 um
+                                   wide
 =================================  ==========================================
+
+The floorplan script derives the outline from the netlist's cell area,
+counting every flip-flop at the area of its scan version, and keeps the
+285-row height so both merge banks stack on the port edge.
 
 11.2 Top
 --------
@@ -721,7 +729,11 @@ At its middle the spine carries about 1,250 vertical wires: the hit bus
 (320), the track broadcast (2 x 88 payload plus controls per engine
 row), four engines' requests and the table and control signals. At half
 of the M3, M5 and M7 tracks this needs about 40 um, and a spine of 48 um
-leaves room for the power columns.
+leaves room for the power columns. The die width is then set by the bump
+array: the last bump column stands at x = 225 um and its landing reaches
+233.0 um, so the spine widens to 52.65 um and the die is 233.010 x
+359.910 um. The hit-bus stages are fenced into 26 x 40 um bands between
+the spine's inner power columns.
 
 11.3 Clock distribution
 -----------------------
