@@ -208,11 +208,6 @@ to     = ["u_reset_control.u_axi_reset_sync.first_stage", "u_reset_control.u_axi
 reason = "the AXI reset asserts at once and releases through two stages on axi_clk"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_reset_control.u_axi_reset_sync.second_stage"]
-reason = "the synchronized AXI reset is sampled again on clk for the framing state"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bist_sequencer.busy", "u_bist_sequencer.done_vector", "u_bist_sequencer.fail_vector", "u_register_file.bist_rejected_flag", "u_tap.mbist_start_toggle"]
 reason = "BIST start and status between tck and clk, each bit on its own two stages; the status is read once running has fallen"
