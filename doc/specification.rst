@@ -576,7 +576,7 @@ The table below gives what each reset alone does.
 ==================  ========================================================
 Reset alone         Effect
 ==================  ========================================================
-core (``rst_n``)    Tracks, events and drains in flight are discarded.
+``rst_n``           Tracks, events and drains in flight are discarded.
                     Registers return to their reset values, so ``run`` is 0.
                     Table contents are kept. Merge entries are dead
                     because the touched vectors are cleared. Each request
@@ -591,9 +591,9 @@ core (``rst_n``)    Tracks, events and drains in flight are discarded.
                     since the framing state was cleared drops as many
                     events as the other had opened. An AXI access in
                     progress completes with SLVERR.
-AXI (``axi_rst_n``) The AXI transaction in flight is dropped. The core, its
+``axi_rst_n``       The AXI transaction in flight is dropped. The core, its
                     registers and the framing state keep running.
-TAP (``trst_n``)    The TAP goes to Test-Logic-Reset with IDCODE selected. A
+``trst_n``          The TAP goes to Test-Logic-Reset with IDCODE selected. A
                     running BIST continues.
 ==================  ========================================================
 
