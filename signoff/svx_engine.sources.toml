@@ -73,24 +73,24 @@ sources.VDD = [
   ["M6", 57.500, 66.852],
   ["M6", 57.500, 71.172],
   ["M6", 57.500, 75.492],
-  ["M6", 73.500, 2.052],
-  ["M6", 73.500, 6.372],
-  ["M6", 73.500, 10.692],
-  ["M6", 73.500, 15.012],
-  ["M6", 73.500, 19.332],
-  ["M6", 73.500, 23.652],
-  ["M6", 73.500, 27.972],
-  ["M6", 73.500, 32.292],
-  ["M6", 73.500, 36.612],
-  ["M6", 73.500, 40.932],
-  ["M6", 73.500, 45.252],
-  ["M6", 73.500, 49.572],
-  ["M6", 73.500, 53.892],
-  ["M6", 73.500, 58.212],
-  ["M6", 73.500, 62.532],
-  ["M6", 73.500, 66.852],
-  ["M6", 73.500, 71.172],
-  ["M6", 73.500, 75.492],
+  ["M6", 76.700, 2.052],
+  ["M6", 76.700, 6.372],
+  ["M6", 76.700, 10.692],
+  ["M6", 76.700, 15.012],
+  ["M6", 76.700, 19.332],
+  ["M6", 76.700, 23.652],
+  ["M6", 76.700, 27.972],
+  ["M6", 76.700, 32.292],
+  ["M6", 76.700, 36.612],
+  ["M6", 76.700, 40.932],
+  ["M6", 76.700, 45.252],
+  ["M6", 76.700, 49.572],
+  ["M6", 76.700, 53.892],
+  ["M6", 76.700, 58.212],
+  ["M6", 76.700, 62.532],
+  ["M6", 76.700, 66.852],
+  ["M6", 76.700, 71.172],
+  ["M6", 76.700, 75.492],
 ]
 sources.VSS = [
   ["M6", 13.500, 1.412],
