@@ -34,6 +34,7 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 009  top     clock tree  -81.6     -2,117   +8.5     n/a              n/a  83,864 um2, 2,814 um2
 009  top     global      -34.7     -185     +7.4     0                n/a  83,864 um2, 3,000 um2
 009  top     routed      -18.9     -46.7    +4.9     0                0    83,864 um2, 3,000 um2
+011  top     routed      -30.8     -145.6   -3.8     0                0    83,864 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 003 gives its best variant. The layout of both levels is built with
