@@ -1,5 +1,5 @@
 .. ====================================================================
-.. design_review.rst: faults found in the plan and their cover
+.. design_review.rst: faults found in the architecture and their cover
 .. ====================================================================
 
 ######################################
@@ -9,11 +9,11 @@ dorchester-svx design review results
 1 Method
 ========
 
-The plan was reviewed by readers who had no part in it and were given
-only the requirements and the plan. Each worked concrete cases through
-it and reported only faults that a case could show. The plan was then
+The architecture was reviewed by readers who had no part in it and were given
+only the requirements and the architecture. Each worked concrete cases through
+it and reported only faults that a case could show. The architecture was then
 changed as stated below. A second set of cases was later worked against
-the plan and the requirements, and is listed in section 3. No
+the architecture and the requirements, and is listed in section 3. No
 requirement was eased.
 
 Severity is serious where the fault loses or corrupts data, breaks a
@@ -71,7 +71,7 @@ R10   A core reset left an event open on   Framing state survives a core reset  
                                            ``last`` and ``empty`` word.
 ====  ===================================  ===================================  =========================
 
-The lesser findings were corrected in the plan and need no test of
+The lesser findings were corrected in the architecture and need no test of
 their own.
 
 ==============================================  ==============================================
@@ -102,7 +102,7 @@ the part in the neighbouring module             halves the rate; stated in the s
 3 Second review
 ===============
 
-Each case below held for the plan. The fix is in the specification and
+Each case below held for the architecture. The fix is in the specification and
 the RTL from their first version.
 
 ====  ===================================  ===================================  =========================
