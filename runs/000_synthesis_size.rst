@@ -29,7 +29,7 @@ top's own logic, N = 6   9,310    2,640      13       3.1%
 =======================
 
 The total is ``NUM_ENGINES`` engines plus the top's own logic. Table 2
-compares it with the 206,000 cells of the plan.
+compares it with the 206,000 cells of the architecture's estimate.
 
 ===========  =======  ===================
 NUM_ENGINES  Total    Against 206,000
@@ -39,7 +39,7 @@ NUM_ENGINES  Total    Against 206,000
 8            149,142  -28%
 ===========  =======  ===================
 
-``NUM_ENGINES`` stays at 8, the value nearest the plan and the largest
+``NUM_ENGINES`` stays at 8, the value nearest that estimate and the largest
 the architecture allows. The engine comes in at about 17,300 cells
 against the 24,000 of the estimate, mostly because its flip-flops number
 2,660 against the 4,500 estimated. No logic was added to reach a size,
