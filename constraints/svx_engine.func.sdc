@@ -21,7 +21,8 @@ set_clock_uncertainty -hold  8  [get_clocks $clock_name]
 set_case_analysis 0 [get_ports test_mode]
 # scan chains hold their functional data path
 set_case_analysis 0 [get_ports scan_en]
-# SRAM ports belong to the engine logic, not the BIST
-set_case_analysis 0 [get_ports bist_select]
+
+# bist_select stays free. The top's BIST sequencer raises and lowers it
+# in functional operation, so the switch of the SRAM ports is timed here.
 
 source [file join [file dirname [info script]] svx_engine.common.sdc]

@@ -623,13 +623,17 @@ AXI ready (core reset)      one ``axi_clk`` edge     one ``axi_clk`` edge
 ======  ==========================================  ========================
 Mode    Case analysis                               Clocks
 ======  ==========================================  ========================
-func    ``test_mode`` 0, ``scan_en`` 0,             clk, axi_clk, tck
-        ``bist_select`` 0
+func    ``test_mode`` 0, ``scan_en`` 0             clk, axi_clk, tck
 shift   ``test_mode`` 1, ``scan_en`` 1, clock-gate  tck at every register
         test enables 1
 bist    ``test_mode`` 0, ``scan_en`` 0,             clk, axi_clk, tck
         ``bist_select`` 1
 ======  ==========================================  ========================
+
+The engine's functional mode leaves ``bist_select`` free, because the
+BIST sequencer changes it while the clock runs. Both selections of the
+SRAM ports and the switch between them are therefore timed there. The
+bist mode holds it at 1 and times the March C- controller alone.
 
 9 Test
 ======
