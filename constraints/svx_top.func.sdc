@@ -39,8 +39,21 @@ set_port_budget $core_launch req*                  380
 set_port_budget $core_launch hit_*                 420
 # register port, 940 ps of the axi_clk period
 set_port_budget $axi_launch  s_axi_*               940
-# scan ports, idle in this mode, take the track streams' budget
-set_port_budget $core_launch {scan_in* scan_out*}  470
+
+# --------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------
+
+# The tester holds scan_in static outside shift mode and reads scan_out
+# in shift mode only. Each scan_in reaches nothing but the SI pin of its
+# chain's first flop, whose multiplexer takes D while scan_en is 0 (the
+# scan shift check traces this in the final netlists). The ports are
+# therefore bounded to one core period, as the resets are, and carry no
+# hold check in this mode.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 941.176 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # --------------------------------------------------------------------
 # Clock crossings

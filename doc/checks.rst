@@ -67,7 +67,12 @@ inverters, and into the engine where the top instantiates it. It takes
 the chain length and the inversion parity from the netlist, since each
 ``SDFH`` flop inverts. A chain that meets any other cell, a constant or
 an undriven net is broken. The number of flops on chains must equal the
-number of scan flops in the design.
+number of scan flops in the design. It then follows every ``scan_in[i]``
+forwards through buffers, inverters and the hierarchy, and lists every
+pin that the port reaches. The functional constraints bound the scan
+ports like the resets, without a clocked budget, and this trace is what
+shows that a scan input can reach no state but through the ``SI`` pin
+of its chain's first flop, which ``scan_en`` at 0 deselects.
 
 The testbench then holds shift mode (``test_mode`` 1, ``scan_en`` 1,
 resets released) and clocks the engine's ``clk``, or ``tck`` at the top,
@@ -79,7 +84,8 @@ earlier, inverted where the parity is odd.
 ------------------
 
 Every chain must reach its own input port, every scan flop must be on a
-chain, and no output bit may differ or be unknown.
+chain, every scan input must reach exactly one pin, the ``SI`` pin of a
+scan flop, and no output bit may differ or be unknown.
 
 3.3 Result
 ----------
@@ -113,6 +119,12 @@ With the ``SI`` pin of one flop tied to 0, the trace stopped::
 
     scan_out[3]: broken, net 1'b0 in svx_engine has no driver
     FAIL: 1 of 4 chains broken in the netlist
+
+A copy of the routed top netlist in which one AND gate's input was moved
+to the net of ``scan_in[33]`` failed the forward trace::
+
+    scan_in[33] reaches 2 pins: AND2x2_ASAP7_75t_R _11363_.A, SDFHx1_ASAP7_75t_R u_axi_slave.reg_wdata[25]$_DFFE_PP_.SI
+    FAIL: 1 of 36 chain inputs reach more than their first flop's SI pin
 
 4 Control outputs after reset
 =============================

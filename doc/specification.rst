@@ -672,6 +672,13 @@ synchronizer. The top has four chains of its own and each engine four,
 36 in all on ``scan_in[35:0]`` and ``scan_out[35:0]``. Engine e uses
 bits 4e to 4e+3, and the top bits 32 to 35.
 
+The scan ports are timed against tck in shift mode only. Outside shift
+mode the tester must hold ``scan_in`` static, and ``scan_out`` carries
+no meaning. Each ``scan_in`` bit reaches only the ``SI`` pin of its
+chain's first flop, which ``scan_en`` at 0 deselects, so the functional
+constraints bound the scan ports to one core period like the resets
+and give them no clocked budget.
+
 10 Hit bus
 ==========
 

@@ -29,6 +29,7 @@ class Tracer:
         self.drivers = {name: drivers(module, outputs) for name, module in modules.items()}
         self.instances = {name: {instance[1]: instance for instance in module.instances}
                           for name, module in modules.items()}
+        self.loads = {name: loads(module, outputs) for name, module in modules.items()}
 
     def trace(self, module_name, bit, path=()):
         """Walks back from a net to the scan input port of the top.
@@ -80,6 +81,37 @@ class Tracer:
             else:
                 raise CheckError(f"chain passes through {cell} {instance}.{pin} in {module_name}")
 
+    def heads(self, module_name, bit):
+        """Every pin that a net of the top reaches through buffers,
+        inverters and the hierarchy, as (instance path, pin, cell)."""
+        found = []
+        pending = [(module_name, bit, ())]
+        steps = 0
+        while pending:
+            steps += 1
+            if steps > 1_000_000:
+                raise CheckError(f"loop ahead of {bit} in {module_name}")
+            module_name, bit, path = pending.pop()
+            for instance, pin, cell in self.loads[module_name].get(bit, []):
+                if instance == "assign":
+                    pending.append((module_name, pin, path))
+                elif instance == "port":
+                    if not path:
+                        found.append(("", pin, "port"))
+                        continue
+                    outer_module, outer_instance = path[-1]
+                    pending.append((outer_module, self.pin_net(outer_module, outer_instance, pin), path[:-1]))
+                elif cell in self.modules:
+                    pending.append((cell, pin, path + ((module_name, instance),)))
+                elif PASS_THROUGH.match(cell) or INVERTER.match(cell):
+                    pins = self.instances[module_name][instance][2]
+                    (output,) = [name for name in pins if name in self.outputs[cell]]
+                    pending.append((module_name, pins[output][0], path))
+                else:
+                    name = "/".join([outer for _, outer in path] + [instance])
+                    found.append((name, pin, cell))
+        return found
+
     def pin_net(self, module_name, instance, pin):
         name, index = (pin.split("[") + [None])[:2]
         pins = self.instances[module_name][instance][2]
@@ -89,6 +121,41 @@ class Tracer:
         if index is None:
             return bits[0]
         return bits[len(bits) - 1 - int(index.rstrip("]"))]
+
+
+def loads(module, outputs):
+    """Net bit to the (instance, pin, cell) of each input pin it drives,
+    ('assign', net) for each assignment from it and ('port', name) for
+    each output port bit it is."""
+    found = {}
+    for name, (direction, width) in module.ports.items():
+        if direction == "output":
+            for bit in bit_names(name, width):
+                found.setdefault(bit, []).append(("port", bit, None))
+    for cell, name, pins in module.instances:
+        cell_outputs = outputs.get(cell, ())
+        for pin, bits in pins.items():
+            if pin in cell_outputs:
+                continue
+            width = len(bits)
+            for index, bit in enumerate(bits):
+                pin_bit = pin if width == 1 else f"{pin}[{width - 1 - index}]"
+                found.setdefault(bit, []).append((name, pin_bit, cell))
+    for left, right in module.assigns:
+        for bit_left, bit_right in zip(left, right):
+            found.setdefault(bit_right, []).append(("assign", bit_left, None))
+    return found
+
+
+def check_heads(tracer, top, chains):
+    """Each chain's input port must reach only the SI pin of one scan flop."""
+    problems = []
+    for index, source, _, _, _ in chains:
+        heads = tracer.heads(top, source)
+        if len(heads) != 1 or not SCAN_FLOP.match(heads[0][2]) or heads[0][1] != "SI":
+            named = ", ".join(f"{cell} {name}.{pin}" for name, pin, cell in heads[:4]) or "nothing"
+            problems.append(f"{source} reaches {len(heads)} pins: {named}")
+    return problems
 
 
 def single(pins, pin, instance):
@@ -251,6 +318,15 @@ def main():
         if chained != scan_flops:
             print(f"FAIL: {scan_flops - chained} scan flops are on no chain")
             return 1
+
+        tracer = Tracer(modules, output_pins(modules.values()))
+        problems = check_heads(tracer, arguments.top, chains)
+        for problem in problems:
+            print(problem)
+        if problems:
+            print(f"FAIL: {len(problems)} of {len(chains)} chain inputs reach more than their first flop's SI pin")
+            return 1
+        print(f"chain inputs: each of {len(chains)} reaches only the SI pin of its first flop")
 
         settings = {"test_mode": "1'b1", "scan_en": "1'b1"}
         settings.update({name: "1'b1" for name in module.ports if name.endswith("_n")})

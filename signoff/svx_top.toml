@@ -44,13 +44,6 @@ lib  = { slow = "$engine_views/svx_engine_slow.lib", typical = "$engine_views/sv
 # Port budgets
 # ------------------------------------------------------------------
 
-# scan ports are static in the functional modes
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-
 # TAP ports, launched on the falling edge of tck
 [[timing.port]]
 name      = "tms"
