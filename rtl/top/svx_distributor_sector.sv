@@ -12,54 +12,60 @@ module svx_distributor_sector
   output logic [1:0][NUM_ENGINES-1:0]        need
 );
 
+  localparam int SECTOR_BITS = $clog2(NUM_ENGINES);
+  localparam int OFFSET_BITS = 16 - SECTOR_BITS;
+  localparam int SECTOR_SIZE = 1 << OFFSET_BITS;
+
+  // The sector is the top bits of phi0 only while the engine count is a
+  // power of two.
+  if ((1 << SECTOR_BITS) != NUM_ENGINES) begin : g_engine_count
+    $error("svx_distributor_sector: NUM_ENGINES %0d is not a power of two", NUM_ENGINES);
+  end
+
   // ------------------------------------------------------------------
-  // Boundary thresholds
+  // Margin thresholds
   // ------------------------------------------------------------------
 
-  // Boundary b lies at B(b). A track shares across it when phi0 is in
-  // [B(b) - m, B(b) + m). Boundary 0 is taken at 65536 for the lower
-  // limit so that a margin of 0 shares nothing.
-  logic [NUM_ENGINES-1:0][16:0] lower_q;
-  logic [NUM_ENGINES-1:0][16:0] upper_q;
+  // A track is shared downwards when its offset in the sector is below
+  // the margin, and upwards when it is at least the sector size minus
+  // the margin. The second threshold is negative, and every track
+  // shares upwards, for a margin above the sector size.
+  logic [15:0] start_q;
+  logic [16:0] end_q;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_ENGINES; b++) begin
-      if (!rst_n) begin
-        lower_q[b] <= sector_base((b == 0) ? NUM_ENGINES : b);
-        upper_q[b] <= sector_base(b);
-      end else begin
-        lower_q[b] <= sector_base((b == 0) ? NUM_ENGINES : b) - {1'b0, margin};
-        upper_q[b] <= sector_base(b) + {1'b0, margin};
-      end
+    if (!rst_n) begin
+      start_q <= '0;
+      end_q   <= 17'(SECTOR_SIZE);
+    end else begin
+      start_q <= margin;
+      end_q   <= 17'(SECTOR_SIZE) - {1'b0, margin};
     end
   end
 
   // ------------------------------------------------------------------
-  // Comparisons and masks
+  // Sector and neighbours
   // ------------------------------------------------------------------
 
-  logic [1:0][NUM_ENGINES-1:0] above;
-  logic [1:0][NUM_ENGINES-1:0] below;
+  logic [1:0][NUM_ENGINES-1:0] home;
+  logic [1:0]                  near_start;
+  logic [1:0]                  near_end;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      for (int b = 0; b < NUM_ENGINES; b++) begin
-        above[s][b] = {1'b0, phi0[s]} >= lower_q[b];
-        below[s][b] = {1'b0, phi0[s]} <  upper_q[b];
-      end
+      home[s]       = '0;
+      home[s][phi0[s][15 -: SECTOR_BITS]] = 1'b1;
+      near_start[s] = 16'(phi0[s][OFFSET_BITS-1:0]) < start_q;
+      near_end[s]   = end_q[16] || (16'(phi0[s][OFFSET_BITS-1:0]) >= end_q[15:0]);
     end
   end
 
-  // engine e covers [B(e) - m, B(e+1) + m), wrapping at both ends
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        if (e == 0)
-          need[s][e] = above[s][0] | below[s][1];
-        else if (e == NUM_ENGINES - 1)
-          need[s][e] = above[s][e] | below[s][0];
-        else
-          need[s][e] = above[s][e] & below[s][e + 1];
+        need[s][e] = home[s][e]
+                   || (home[s][(e + 1) % NUM_ENGINES] && near_start[s])
+                   || (home[s][(e + NUM_ENGINES - 1) % NUM_ENGINES] && near_end[s]);
       end
     end
   end
