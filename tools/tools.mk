@@ -143,7 +143,7 @@ ENGINE_VIEWS     := $(ENGINE_PD)/svx_engine.lef $(ENGINE_PD)/svx_engine_slow.lib
 TOP_ENGINE_VIEWS := $(ENGINE_PD)/routed/svx_engine.lef \
                     $(foreach corner,slow typical fast,$(ENGINE_PD)/routed/svx_engine_$(corner).lib)
 
-FLOW_COMMON      := $(FLOW_DIR)/common.tcl
+FLOW_COMMON      := $(FLOW_DIR)/common.tcl $(TOOLS_DIR)/layout_hooks.tcl
 FLOW_SCAN        := $(FLOW_DIR)/scan.tcl
 ENGINE_SDC       := $(wildcard $(PROJECT_DIR)/constraints/svx_engine.*.sdc)
 TOP_SDC          := $(wildcard $(PROJECT_DIR)/constraints/svx_top.*.sdc)
@@ -157,6 +157,7 @@ define run_layout
 	@echo "$(3)"
 	@mkdir -p $(LOG_DIR)
 	@RESULTS_DIR=$(PD_DIR)/$(1) ENGINE_RESULTS_DIR=$(ENGINE_PD) FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_HOOKS=$(TOOLS_DIR)/layout_hooks.tcl \
 	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(2) > $(LOG_DIR)/$(3).log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/$(3).log; exit 1; }
 endef
