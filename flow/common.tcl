@@ -140,3 +140,23 @@ proc report_stage {name} {
   report_worst_slack -min -digits 1
   report_design_area
 }
+
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
+# Hold repair pads the ends whose slack is under the margin, and only
+# those, so that hold buffers stay off paths that already meet hold.
+proc repair_hold_ends {margin} {
+  repair_timing -hold -hold_margin $margin -setup_margin 5
+}
+
+# --------------------------------------------------------------------
+# Tool settings
+# --------------------------------------------------------------------
+
+# LAYOUT_HOOKS names a file that may replace the procs above where the
+# layout tool needs other options for the same result.
+if {[setting LAYOUT_HOOKS ""] ne ""} {
+  source [setting LAYOUT_HOOKS ""]
+}

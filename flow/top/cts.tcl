@@ -333,7 +333,7 @@ report_stage 4_cts_before_repair
 # All modes and both corners are repaired together, with 5 ps of margin
 # for the difference between placement estimates and extracted wires.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -setup_margin 5
+repair_hold_ends 5
 
 set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
 if {[llength $unbuffered] > 0} {

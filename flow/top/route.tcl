@@ -85,7 +85,7 @@ report_stage 5_global_route_before_repair
 # buffers on nets over the engines for sharper edges, which no limit
 # asks for, and left setup 40 ps and hold 26 ps worse.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -setup_margin 5
+repair_hold_ends 5
 
 # Repairs move and add cells, so their nets are legalized and routed
 # again before the detailed route.
