@@ -70,8 +70,17 @@ set core_rows   285
 set core_margin 0.540
 set core_height [expr {$core_rows * $row_height}]
 set row_area    [expr {$cell_area / $utilization}]
-set core_sites  [expr {int(ceil(($row_area + $macro_loss) / $core_height / $site_width))}]
+set needed_sites [expr {int(ceil(($row_area + $macro_loss) / $core_height / $site_width))}]
+
+# The outline was frozen with the RTL at 1,596 sites (87.264 um), since
+# the top's floorplan and bump landings are built around it. A netlist
+# that needs more at 53% stops the flow.
+set core_sites  1596
+if {$needed_sites > $core_sites} {
+  error "the netlist needs $needed_sites sites at [expr {100 * $utilization}]% utilization, the frozen outline has $core_sites"
+}
 set core_width  [expr {$core_sites * $site_width}]
+puts [format "outline: %d sites needed at %.0f%%, %d frozen" $needed_sites [expr {100 * $utilization}] $core_sites]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
