@@ -312,8 +312,12 @@ $(TOP_PD)/3_place.odb: $(TOP_SHARED)
 $(TOP_PD)/4_cts.odb: $(TOP_PD)/3_place.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/cts.tcl
 	$(call run_layout,svx_top,$(FLOW_DIR)/top/cts.tcl,top_cts)
 
-$(TOP_FINAL) &: $(TOP_PD)/4_cts.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/route.tcl
+$(TOP_PD)/5_route.odb: $(TOP_PD)/4_cts.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/route.tcl
 	$(call run_layout,svx_top,$(FLOW_DIR)/top/route.tcl,top_route)
+
+# The last misses are repaired on the routed database.
+$(TOP_FINAL) &: $(TOP_PD)/5_route.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/eco.tcl
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/eco.tcl,top_eco)
 
 # The engines come from their own GDS, and only their SRAMs stay empty.
 $(TOP_GDS): $(TOP_PD)/6_final.def $(ENGINE_GDS) $(ENGINE_ROUTED)/svx_engine.lef $(PROJECT_DIR)/scripts/top_gds.py
@@ -327,9 +331,10 @@ $(TOP_ROUTE_PICTURE): $(TOP_PD)/6_final.def $(PROJECT_DIR)/scripts/layout_pictur
 	$(PYTHON) $(PROJECT_DIR)/scripts/layout_picture.py $< $@ --lef $(ENGINE_ROUTED)/svx_engine.lef \
 	  --show M6 --show M7
 
-.PHONY: cts-top route-top gds-top picture-top-route
+.PHONY: cts-top route-top eco-top gds-top picture-top-route
 cts-top:           $(TOP_PD)/4_cts.odb
-route-top:         $(TOP_FINAL)
+route-top:         $(TOP_PD)/5_route.odb
+eco-top:           $(TOP_FINAL)
 gds-top:           $(TOP_GDS)
 picture-top-route: $(TOP_ROUTE_PICTURE)
 
@@ -445,3 +450,58 @@ check-skew-top: check-top-database
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk $(CHECKS_DIR)/svx_top/6_final.v
 	$(call run_skew_check,$(TOP_PD)/6_final.odb,$(CHECKS_DIR)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,slow,$(ENGINE_ROUTED)/svx_engine_slow.lib)
 	$(call run_skew_check,$(TOP_PD)/6_final.odb,$(CHECKS_DIR)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,fast,$(ENGINE_ROUTED)/svx_engine_fast.lib)
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+# The top's LEF and Liberty are written like the engine's, one corner a
+# session, and its constraints resolved, one mode a session.
+TOP_VIEWS_DIR := $(TOP_PD)/handoff
+TOP_CORNERS   := slow typical fast
+TOP_MODES     := func shift bist
+TOP_VIEWS     := $(TOP_VIEWS_DIR)/svx_top.lef \
+                 $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_DIR)/svx_top_$(corner).lib) \
+                 $(foreach mode,$(TOP_MODES),$(TOP_VIEWS_DIR)/svx_top.$(mode).sdc)
+TOP_VIEWS_IN  := $(TOP_PD)/6_final.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) \
+                 $(FLOW_DIR)/top/views.tcl
+
+$(TOP_VIEWS): private export VIEWS_DIR = $(TOP_VIEWS_DIR)
+$(TOP_VIEWS_DIR)/svx_top.lef $(TOP_VIEWS_DIR)/svx_top_slow.lib: private export VIEWS_CORNER = slow
+$(TOP_VIEWS_DIR)/svx_top_typical.lib: private export VIEWS_CORNER = typical
+$(TOP_VIEWS_DIR)/svx_top_fast.lib:    private export VIEWS_CORNER = fast
+$(TOP_VIEWS_DIR)/svx_top.func.sdc:    private export VIEWS_SDC_MODE = func
+$(TOP_VIEWS_DIR)/svx_top.shift.sdc:   private export VIEWS_SDC_MODE = shift
+$(TOP_VIEWS_DIR)/svx_top.bist.sdc:    private export VIEWS_SDC_MODE = bist
+
+$(TOP_VIEWS_DIR)/svx_top.lef $(TOP_VIEWS_DIR)/svx_top_slow.lib &: $(TOP_VIEWS_IN)
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/views.tcl,top_views_slow)
+
+$(TOP_VIEWS_DIR)/svx_top_%.lib: $(TOP_VIEWS_IN)
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/views.tcl,top_views_$*)
+
+$(TOP_VIEWS_DIR)/svx_top.%.sdc: $(TOP_VIEWS_IN)
+	$(call run_layout,svx_top,$(FLOW_DIR)/top/views.tcl,top_sdc_$*)
+
+# The hand-off folder holds the top with the engine it instantiates, and
+# the IR maps of the last whole sign-off runs, whatever their verdict.
+IR_MAP_INPUTS := --top-ir $(PROJECT_DIR)/build/signoff/svx_top/ir \
+                 --engine-ir $(PROJECT_DIR)/build/signoff/svx_engine/ir \
+                 --top-def $(TOP_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
+HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff
+HANDOFF_FILES := $(TOP_GDS) $(TOP_VIEWS) $(CHECKS_DIR)/svx_top/6_final.v $(CHECKS_DIR)/svx_top/6_final.spef \
+                 $(ENGINE_ROUTED_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/svx_engine
+	cp $(TOP_GDS) $(HANDOFF_DIR)/svx_top.gds
+	cp $(TOP_VIEWS) $(HANDOFF_DIR)/
+	cp $(CHECKS_DIR)/svx_top/6_final.v $(HANDOFF_DIR)/svx_top.v
+	cp $(CHECKS_DIR)/svx_top/6_final.spef $(HANDOFF_DIR)/svx_top.spef
+	cp $(ENGINE_ROUTED_VIEWS) $(HANDOFF_DIR)/svx_engine/
+	cp $(ENGINE_PD)/6_final.v $(HANDOFF_DIR)/svx_engine/svx_engine.v
+	cp $(CHECK_ENGINE_SPEF) $(HANDOFF_DIR)/svx_engine/svx_engine.spef
+	cp $(ENGINE_GDS) $(HANDOFF_DIR)/svx_engine/svx_engine.gds
+	-$(PYTHON) $(PROJECT_DIR)/scripts/ir_map.py $(IR_MAP_INPUTS) --out $(HANDOFF_DIR)/ir_maps
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
