@@ -224,20 +224,10 @@ if {$violations > 0} {
 }
 
 # --------------------------------------------------------------------
-# Final database and timing
+# Timing on the routes
 # --------------------------------------------------------------------
-
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db      $results_dir/6_final.odb
-write_def     $results_dir/6_final.def
-write_verilog $results_dir/6_final.v
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
-report_checks -path_delay max -scenes slow -group_path_count 3 -format end
-report_checks -path_delay min -scenes fast -group_path_count 3 -format end
-report_checks -path_delay min -scenes shift_fast -group_path_count 3 -format end
-report_checks -path_delay max -scenes bist_slow -group_path_count 3 -format end
-report_stage 6_final
+report_stage 5_route
