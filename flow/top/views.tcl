@@ -44,7 +44,7 @@ if {$sdc_mode ne ""} {
   read_sdc $repo_dir/constraints/$design_name.$sdc_mode.sdc
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   write_sdc -no_timestamp $views_dir/$design_name.$sdc_mode.sdc
-  return
+  exit
 }
 
 # --------------------------------------------------------------------
