@@ -435,7 +435,7 @@ define run_skew_check
 	@CHECK_DATABASE=$(1) CHECK_SPEF=$(2) CHECK_SDC=$(3) CHECK_CORNER=$(4) CHECK_LIBS="$(5)" \
 	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_clock_skew.tcl \
 	  > $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log 2>&1; \
-	  status=$$?; grep -E '^(clock|macro|register|block|all|PASS|FAIL)' $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log \
+	  status=$$?; grep -E '^(clock|macro|register|block|all|mean|PASS|FAIL)' $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log \
 	  || tail -n 20 $(CHECKS_DIR)/skew/$(notdir $(basename $(3)))_$(4).log; exit $$status
 endef
 
