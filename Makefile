@@ -18,12 +18,16 @@ PYTHON       ?= python3
 # Models
 # --------------------------------------------------------------------
 
-.PHONY: model test-model
+.PHONY: model test-model test-scripts
 model: test-model
 	bash model/murphi/run.sh
 
 test-model:
 	$(PYTHON) -m pytest -q model
+
+# the project's own check scripts on small made-up inputs
+test-scripts:
+	$(PYTHON) -m pytest -q scripts
 
 # --------------------------------------------------------------------
 # Function
@@ -42,7 +46,7 @@ function:
 # --------------------------------------------------------------------
 
 .PHONY: all implementation
-all: synth place-engine abstract-engine place-top
+all: synth gds-engine views-engine gds-top
 
 implementation: all
 
@@ -72,8 +76,8 @@ check-floorplan: place-engine
 # through placement and routing, equivalence of its routed netlist,
 # constraint checks of both levels and the floorplan targets.
 .PHONY: ci
-ci: test-model function check-floorplan route-engine equivalence-routed-engine early
-	@echo "ci: 6 passed, 0 failed"
+ci: test-model test-scripts function check-floorplan route-engine equivalence-routed-engine early
+	@echo "ci: 7 passed, 0 failed"
 
 # --------------------------------------------------------------------
 # Sign-off
@@ -81,8 +85,12 @@ ci: test-model function check-floorplan route-engine equivalence-routed-engine e
 
 .PHONY: signoff
 signoff: all
-	$(SIGNOFF) run signoff/svx_engine.toml
-	$(SIGNOFF) run signoff/svx_top.toml
+	@status=0; \
+	$(SIGNOFF) run signoff/svx_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/svx_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:
@@ -98,10 +106,14 @@ clean:
 STA          ?= sta
 STA_THREADS  ?= 4
 
-.PHONY: project-checks check-vt-engine check-vt-top check-flat-timing
+.PHONY: project-checks check-vt-engine check-vt-top check-flat-timing check-ir-maps
 project-checks: check-scan-engine check-scan-top check-reset-rtl check-reset-engine \
                 check-bist-engine check-vt-engine check-vt-top check-skew-engine check-skew-top \
-                check-flat-timing
+                check-flat-timing check-ir-maps
+
+# IR maps at 1.25 times peak power from the last whole sign-off runs
+check-ir-maps:
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_INPUTS) --out $(CHECKS_DIR)/ir_maps
 
 check-vt-engine: $(CHECK_ENGINE_NETLIST)
 	$(PYTHON) scripts/check_vt_share.py $(CHECK_ENGINE_NETLIST) --top svx_engine --limit $(SLVT_LIMIT)
