@@ -11,9 +11,9 @@ from pathlib import Path
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 PAD_HALF = 8.0
-STRAP_OFFSET = 1.5
 STRAP_GAP = 0.7
-POINT_X = (1.5, 4.0, 6.5)
+STRAP_WIDTH = 4.8
+POINT_X = (STRAP_GAP + 0.8, STRAP_GAP + STRAP_WIDTH / 2, STRAP_GAP + STRAP_WIDTH - 0.8)
 POINT_Y = (-6.0, -2.0, 2.0, 6.0)
 ENGINE_COPY = "g_engine[0].u_engine"
 

@@ -34,9 +34,9 @@ set engine_height [expr {double([$engine_master getHeight]) / $unit}]
 
 # Two columns of four engines around the spine, 2.9 um from the die's
 # east and west edges, with channels under 12 um. The spine needs 48 um,
-# but the die must also hold every bump landing of the 50 um array. With
+# but the die must also hold every bump pad of the 50 um array. With
 # 48 um the die would end at 228.36 um, the last bump column stands at
-# x = 225 um, and its VSS landings reach 8 um east of it to 233.0 um. The
+# x = 225 um, and its 16 um pads reach 8 um east of it to 233.0 um. The
 # spine takes the difference, so for the engine of 87.264 x 78.030 um
 #
 #   width   2.916 + 87.264 + 52.650 + 87.264 + 2.916     233.010 um (4,315 sites)
@@ -130,6 +130,21 @@ foreach entry $engines {
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($halo_x * $unit)}] [expr {[$box yMin] - round($halo_y * $unit)}] \
     [expr {[$box xMax] + round($halo_x * $unit)}] [expr {[$box yMax] + round($halo_y * $unit)}]
+}
+
+# The track and request wires turn into the spine at the mouths of the
+# middle channels. With cells up to the engines' corners there, the
+# router left eight violations at the north-east corner of engine 1, so
+# global placement keeps logic out of a strip of the spine beside each
+# mouth. The blockage is soft, because the rows' end caps and taps
+# stand in it.
+set mouth_depth 4.0
+foreach {x_low x_high} [list $spine_left [expr {$spine_left + $mouth_depth}] \
+                             [expr {$spine_right - $mouth_depth}] $spine_right] {
+  set mouth [odb::dbBlockage_create $block \
+    [expr {round($x_low * $unit)}] [expr {round(($channel_low - $mouth_depth) * $unit)}] \
+    [expr {round($x_high * $unit)}] [expr {round(($channel_high + $mouth_depth) * $unit)}]]
+  $mouth setSoft
 }
 
 # --------------------------------------------------------------------
@@ -228,16 +243,22 @@ add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320
 
 # M7 power columns at fixed places. Over each engine they lie at the
 # same engine coordinates in both columns, one pair over the merge
-# banks. Over the spine they flank the hit bus bundle. The VDD column
+# banks. With six pairs an engine the engines read 1.93% on VDD and
+# 2.03% on VSS at the top, about 4 mV more than the top's own cells, so
+# each engine has ten pairs, 8 um apart west of the banks. Over the spine they flank the hit bus bundle. The VDD column
 # over the banks sits at 76.7 um, by their centre line at 77.5 um,
 # because the drop analysis draws each bank's current at the middle of
 # its supply bars; at 73.5 um the engine read 0.536% against 0.5%.
 set column_width  0.544
 set engine_columns {
   VDD  9.500  VSS 13.500
+  VDD 17.500  VSS 21.500
   VDD 25.500  VSS 29.500
+  VDD 33.500  VSS 37.500
   VDD 41.500  VSS 45.500
+  VDD 49.500  VSS 53.500
   VDD 57.500  VSS 61.500
+  VDD 65.500  VSS 69.500
   VDD 76.700  VSS 77.500
   VDD 89.000  VSS 93.500
 }
@@ -253,13 +274,21 @@ foreach {net x} $columns {
     -pitch $die_width -offset [expr {$x - $core_margin}]
 }
 
-# M8 and M9 cross many times between bumps. Under every bump column a
-# VDD strap runs 1.5 um west of the bump centre and a VSS strap 1.5 um
-# east of it.
+# M8 and M9 carry nothing but the supply, so they cover most of the die.
+# With the engines at their own runs' 35.3 mW, straps of 1.6 um on both
+# layers dropped 3.6% on VDD and 3.9% on VSS at the engines, and 2.6% at
+# the top's own cells farthest from a bump. M8 takes its widest strap,
+# 2 um, at the spacing of 1 um that such a strap needs. Under every bump
+# column the VDD strap of M9 lies west of the bump centre and the VSS
+# strap east of it, 0.7 um from it.
 set strap_pitch 12.5
-add_pdn_stripe -grid top_grid -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.000
-add_pdn_stripe -grid top_grid -layer M9 -width 1.600 -spacing 1.400 -pitch $strap_pitch \
-  -offset [expr {$bump_offset - 1.5 - $strap_pitch - $core_margin}] -starts_with POWER
+set strap_gap   0.7
+set m9_width    4.8
+add_pdn_stripe -grid top_grid -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000
+add_pdn_stripe -grid top_grid -layer M9 -width $m9_width -spacing [expr {2 * $strap_gap}] \
+  -pitch $strap_pitch \
+  -offset [expr {$bump_offset - $strap_gap - $m9_width / 2.0 - $strap_pitch - $core_margin}] \
+  -starts_with POWER
 
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
@@ -280,8 +309,7 @@ pdngen
 
 # Bumps sit at 25 + 50k um from the lower-left corner, VDD where the row
 # and column indices add up to an even number. Under each one the strap
-# of its net widens away from the other net's strap to cover the pad.
-set strap_gap 0.7
+# of its net is the landing, drawn again over the pad's height.
 set m9 [[ord::get_db_tech] findLayer M9]
 set landings 0
 for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
@@ -290,12 +318,12 @@ for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr col
     set y [expr {$bump_offset + $row * $bump_pitch}]
     if {($row + $column) % 2 == 0} {
       set net [$block findNet VDD]
-      set x_low  [expr {$x - $pad_half}]
+      set x_low  [expr {$x - $strap_gap - $m9_width}]
       set x_high [expr {$x - $strap_gap}]
     } else {
       set net [$block findNet VSS]
       set x_low  [expr {$x + $strap_gap}]
-      set x_high [expr {$x + $pad_half}]
+      set x_high [expr {$x + $strap_gap + $m9_width}]
     }
     set swire [lindex [$net getSWires] 0]
     odb::dbSBox_create $swire $m9 \
