@@ -43,7 +43,7 @@ foreach mode {shift bist} {
 set top_layer M7
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2    0.20
-set_global_routing_layer_adjustment M3    0.10
+set_global_routing_layer_adjustment M3    0.05
 set_global_routing_layer_adjustment M4    0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 
@@ -82,14 +82,19 @@ proc cell_places {} {
   return $places
 }
 
+# Hold is repaired to 10 ps here. With 5 ps a clk to axi_clk path read
+# -0.8 ps at SS in the flat check, whose extraction gives hold about
+# 6 ps less than this stage's on that path.
+set hold_margin 10.0
+
 set changed 0
-if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+if {$setup_before < 0 || $hold_before < $hold_margin || $slew_before > 0} {
   set before [cell_places]
   remove_fillers
   global_route -start_incremental
 
   repair_design
-  repair_hold_ends 5
+  repair_hold_ends $hold_margin
   repair_timing -setup -setup_margin 0
 
   set locked {}

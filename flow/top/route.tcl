@@ -48,11 +48,13 @@ foreach mode {shift bist} {
 # Over the engines the top has M7 alone, so the spine and the channels
 # take every horizontal wire. M3 keeps more of its tracks than M4,
 # because its vertical wires turn at the engine corners beside the
-# middle west channel, where the only edge over capacity was found.
+# middle west channel, where the only edges over capacity were found
+# (at 0.10, one edge at the north-east corner of engine 1 with the ten
+# M7 column pairs an engine).
 set top_layer M7
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2    0.20
-set_global_routing_layer_adjustment M3    0.10
+set_global_routing_layer_adjustment M3    0.05
 set_global_routing_layer_adjustment M4    0.15
 set_global_routing_layer_adjustment M5-M7 0.10
 
