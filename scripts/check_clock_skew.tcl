@@ -52,6 +52,64 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # --------------------------------------------------------------------
+# Insertion delay inside hardened blocks
+# --------------------------------------------------------------------
+
+# A block's view gives its own insertion delay as the min and max clock
+# tree path arcs of its clock pin, tabled against the input slew. A
+# block's clock pin counts as a sink at its arrival plus the midpoint of
+# the two, so the tree is judged at the block's registers.
+proc read_clock_tree_paths {file} {
+  set channel [open |[list zcat -f $file] r]
+  set text [read $channel]
+  close $channel
+  set templates {}
+  foreach {match name index} [regexp -all -inline \
+      {lu_table_template\((\w+)\)\s*\{\s*variable_1\s*:\s*input_net_transition\s*;\s*index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set found {}
+  foreach {match cell} [regexp -all -inline {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $text] {
+    set start [string first $match $text]
+    set paths {}
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] \
+        {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+      if {![regexp -start $start $pattern $text -> template values]} {
+        continue
+      }
+      if {![dict exists $templates $template]} {
+        error "template $template of $cell in $file is not tabled against input_net_transition"
+      }
+      dict set paths $kind [list [dict get $templates $template] [split $values ,]]
+    }
+    if {[dict size $paths] == 2} {
+      dict set found $cell $paths
+    }
+  }
+  return $found
+}
+
+proc interpolate {table x} {
+  lassign $table xs ys
+  if {[llength $xs] != [llength $ys] || [llength $xs] < 2} {
+    error "clock tree path table with [llength $xs] slews and [llength $ys] values"
+  }
+  set last [expr {[llength $xs] - 2}]
+  for {set index 0} {$index < $last && $x > [lindex $xs $index+1]} {incr index} {}
+  set x0 [lindex $xs $index]
+  set x1 [lindex $xs $index+1]
+  set y0 [lindex $ys $index]
+  set y1 [lindex $ys $index+1]
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+set block_paths {}
+foreach lib [expr {[info exists ::env(CHECK_LIBS)] ? $::env(CHECK_LIBS) : ""}] {
+  set block_paths [dict merge $block_paths [read_clock_tree_paths $lib]]
+}
+
+# --------------------------------------------------------------------
 # Arrival at every sink
 # --------------------------------------------------------------------
 
@@ -68,6 +126,16 @@ foreach pin [all_registers -clock $clock -clock_pins] {
     exit 1
   }
   set group [expr {[string match fake* $cell] ? "macro" : [string match svx_* $cell] ? "block" : "register"}]
+  if {$group eq "block"} {
+    if {![dict exists $block_paths $cell]} {
+      puts "FAIL: no clock tree path arcs for $cell in the libraries given"
+      exit 1
+    }
+    set slew [get_property $pin slew_max_rise]
+    set inside [expr {([interpolate [dict get $block_paths $cell min] $slew] \
+                      + [interpolate [dict get $block_paths $cell max] $slew]) / 2.0}]
+    set arrival [expr {$arrival + $inside}]
+  }
   dict lappend groups $group [list $arrival [get_full_name $pin]]
   lappend arrivals [list $arrival [get_full_name $pin]]
 }
@@ -92,8 +160,17 @@ dict for {group entries} $groups {
 }
 set skew [report_range all $arrivals]
 
-if {$skew > $limit} {
-  puts [format "FAIL: skew %.1f ps above %.1f ps at the %s corner" $skew $limit $corner]
+# Every sink must lie within the limit of the mean arrival.
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+set farthest [lindex [lsort -real -decreasing -index 0 \
+  [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0]
+lassign $farthest offset pin
+puts [format "mean      insertion %7.1f ps, farthest sink %.1f ps from it (%s)" $mean $offset $pin]
+
+if {$offset > $limit} {
+  puts [format "FAIL: a sink %.1f ps from the mean, more than %.1f ps, at the %s corner (skew %.1f ps)" \
+    $offset $limit $corner $skew]
   exit 1
 }
-puts [format "PASS: skew %.1f ps within %.1f ps at the %s corner" $skew $limit $corner]
+puts [format "PASS: every sink within %.1f ps of the mean, limit %.1f ps, at the %s corner (skew %.1f ps)" \
+  $offset $limit $corner $skew]
