@@ -78,14 +78,42 @@ if {$top_spef ne ""} {
 # Reports
 # --------------------------------------------------------------------
 
-puts "flat timing at the $corner corner ($process): [llength $engines] engines with parasitics, $top_clock"
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
+# Paths between registers and macros decide the check. Paths from and to
+# ports are reported without a verdict, because their budgets count from
+# the mean clock arrival at the registers, and a flat session takes the
+# engines' registers into that mean while the top's sign-off does not.
+set clock_pins [all_registers -clock_pins]
+set data_pins  [all_registers -data_pins]
 
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "flat timing at the $corner corner ($process): [llength $engines] engines with parasitics, $top_clock"
+puts "register to register"
+report_checks -path_delay max -from $clock_pins -to $data_pins -group_path_count 3 -format end
+report_checks -path_delay min -from $clock_pins -to $data_pins -group_path_count 3 -format end
+report_checks -path_delay max -from $clock_pins -to $data_pins -digits 1
+report_checks -path_delay min -from $clock_pins -to $data_pins -digits 1
+puts "ports, not judged here"
+report_checks -path_delay max -from [all_inputs] -group_path_count 2 -format end
+report_checks -path_delay max -to [all_outputs] -group_path_count 2 -format end
+report_checks -path_delay min -from [all_inputs] -group_path_count 2 -format end
+
+proc worst_slack {side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -from $::clock_pins -to $::data_pins \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    puts "FAIL: no $side path between registers"
+    exit 1
+  }
+  sta::time_sta_ui $worst
+}
+
+set setup [worst_slack max]
+set hold  [worst_slack min]
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 if {$setup < 0 || $hold < 0} {
   puts [format "FAIL: flat timing misses at the %s corner" $corner]
