@@ -201,6 +201,13 @@ to     = ["u_reset_control.u_axi_reset_sync.first_stage", "u_reset_control.u_axi
 reason = "the AXI reset asserts at once and releases through two stages on axi_clk"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_engine[*].u_engine.scan_in"]
+modes  = ["func", "bist"]
+reason = "outside shift mode the tester holds scan_in static, and each bit reaches only the SI pin of its chain's first flop, which scan_en at 0 deselects (specification, section 9.3); the scan shift check traces this in the final netlists"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bist_sequencer.busy", "u_bist_sequencer.done_vector", "u_bist_sequencer.fail_vector", "u_register_file.bist_rejected_flag", "u_tap.mbist_start_toggle"]
 reason = "BIST start and status between tck and clk, each bit on its own two stages; the status is read once running has fallen"
