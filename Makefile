@@ -121,16 +121,21 @@ check-vt-engine: $(CHECK_ENGINE_NETLIST)
 check-vt-top: check-top-database $(CHECK_TOP_NETLIST)
 	$(PYTHON) scripts/check_vt_share.py $(CHECK_TOP_NETLIST) --top svx_top --limit $(SLVT_LIMIT)
 
-# One run a corner, with the engine's parasitics on each copy. Until the
-# top is routed its wires and clocks are ideal.
-check-flat-timing: check-top-database $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_ENGINE_SPEF) $(CHECK_TOP_SPEF)
+# One run a corner, from the netlists and parasitics that the last whole
+# sign-off run of each level wrote, so that both levels are read as the
+# sign-off read them. The engine's parasitics go on each copy.
+FLAT_SIGNOFF := build/signoff
+check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@status=0; \
-	for corner in slow fast; do \
-	  log=$(CHECKS_DIR)/flat_timing/$$corner.log; \
-	  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_ENGINE_NETLIST=$(CHECK_ENGINE_NETLIST) \
-	  CHECK_ENGINE_SPEF=$(CHECK_ENGINE_SPEF) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
-	  CHECK_SDC=constraints/svx_top.func.sdc CHECK_CORNER=$$corner \
+	for corner in slow:SS fast:FF; do \
+	  name=$${corner%%:*}; process=$${corner##*:}; \
+	  log=$(CHECKS_DIR)/flat_timing/$$name.log; \
+	  CHECK_TOP_NETLIST=$(FLAT_SIGNOFF)/svx_top/layout/final.v \
+	  CHECK_ENGINE_NETLIST=$(FLAT_SIGNOFF)/svx_engine/layout/final.v \
+	  CHECK_ENGINE_SPEF=$(FLAT_SIGNOFF)/svx_engine/parasitics/$$process.spef \
+	  CHECK_TOP_SPEF=$(FLAT_SIGNOFF)/svx_top/parasitics/$$process.spef \
+	  CHECK_SDC=constraints/svx_top.func.sdc CHECK_CORNER=$$name \
 	    $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(flat timing|worst|PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
 	done; exit $$status

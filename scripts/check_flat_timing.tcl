@@ -11,7 +11,8 @@ set corner         $::env(CHECK_CORNER)
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir        $platform_dir/lib/NLDM
 
-foreach file [list $top_netlist $engine_netlist $engine_spef $sdc] {
+foreach file [concat [list $top_netlist $engine_netlist $engine_spef $sdc] \
+                    [expr {$top_spef ne "" ? [list $top_spef] : {}}]] {
   if {![file exists $file]} {
     puts "FAIL: $file not found"
     exit 1
