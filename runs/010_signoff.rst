@@ -2,9 +2,9 @@
 .. 010_signoff.rst: whole sign-off runs of both levels
 .. ====================================================================
 
-##########################################
+############################################
 Run 010: sign-off of both levels, frozen RTL
-##########################################
+############################################
 
 1 Runs
 ======

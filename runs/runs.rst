@@ -35,10 +35,19 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 009  top     global      -34.7     -185     +7.4     0                n/a  83,864 um2, 3,000 um2
 009  top     routed      -18.9     -46.7    +4.9     0                0    83,864 um2, 3,000 um2
 011  top     routed      -30.8     -145.6   -3.8     0                0    83,864 um2
+012  engine  routed      +17.6     0        +8.5     0                0    6,809 um2, 2,727 um2
+013  top     routed      +30.4     0        -4.5     0                0    83,864 um2
+014  top     placement   +54.1     0        -6.5     2 edges          n/a  83,864 um2, 2,410 um2
+014  top     clock tree  +5.7      0        +5.2     n/a              n/a  83,864 um2, 2,548 um2
+014  top     global      -13.6     -20.2    +5.3     0                n/a  83,864 um2, 3,187 um2
+014  top     routed      +17.1     0        -2.3     0                0    83,864 um2, 3,187 um2
+014  top     repaired    +7.6      0        +9.8     0                0    83,864 um2, 3,190 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
-Run 003 gives its best variant. The layout of both levels is built with
-the layout targets described in the tools folder, and runs 001, 005 and 007
-are what those targets give today. Run 007 replaces the placement of run
-004 with one built from the routed engine, and its routed row leaves out
-three bump landings that reach past the die edge.
+Run 013's row is its layout with hold repair on the missed ends only.
+Run 014's rows are the layout that the make targets give today, with
+the top's grid of that run and the repair stage on the routed database
+(row repaired), and run 012's row is the engine that they give. Run 003
+gives its best variant. Run 007 replaces the placement of run 004 with
+one built from the routed engine, and its routed row leaves out three
+bump landings that reach past the die edge.

@@ -2,15 +2,32 @@ name,figure,value
 svx_engine,bench_engines,8
 svx_engine,bench_latency_cycles,13
 svx_engine,bench_tracks_per_cycle,2
-svx_engine,cell_area_um2,2738.3
+svx_engine,cell_area_um2,2726.62
 svx_engine,core_area_um2,6631.86
 svx_engine,die_area_um2,6809.21
 svx_engine,excepted_endpoints,0
-svx_engine,exceptions,8
-svx_engine,hold_slack_ns,0.007862
+svx_engine,exceptions,7
+svx_engine,hold_slack_ns,0.00818
 svx_engine,period_ns,0.941176
-svx_engine,power_mw,35.2714
-svx_engine,setup_slack_ns,0.02916
-svx_engine,synth_cells,17345
-svx_engine,timed_endpoints,17294
-svx_engine,wire_length_um,111631
+svx_engine,power_mw,35.296
+svx_engine,setup_slack_ns,0.02233
+svx_engine,synth_cells,17200
+svx_engine,timed_endpoints,17304
+svx_engine,wire_length_um,114349
+svx_top,bench_engines,8
+svx_top,bench_latency_cycles,13
+svx_top,bench_tracks_per_cycle,2
+svx_top,cell_area_um2,3188.38
+svx_top,core_area_um2,83223.4
+svx_top,die_area_um2,83862.6
+svx_top,excepted_endpoints,772
+svx_top,exceptions,14
+svx_top,hold_slack_ns,0.0076
+svx_top,max_delays_ns,0.941176
+svx_top,period_ns,0.941176
+svx_top,power_mw,293.652
+svx_top,setup_slack_ns,0.011672
+svx_top,synth_cells,9497
+svx_top,timed_endpoints,23559
+svx_top,tracks_per_engine_cycle,0.25
+svx_top,wire_length_um,456718
