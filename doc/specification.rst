@@ -623,7 +623,7 @@ AXI ready (core reset)      one ``axi_clk`` edge     one ``axi_clk`` edge
 ======  ==========================================  ========================
 Mode    Case analysis                               Clocks
 ======  ==========================================  ========================
-func    ``test_mode`` 0, ``scan_en`` 0             clk, axi_clk, tck
+func    ``test_mode`` 0, ``scan_en`` 0              clk, axi_clk, tck
 shift   ``test_mode`` 1, ``scan_en`` 1, clock-gate  tck at every register
         test enables 1
 bist    ``test_mode`` 0, ``scan_en`` 0,             clk, axi_clk, tck
@@ -778,9 +778,9 @@ net. M8 straps are 2 um wide, the layer's largest width, at a pair
 pitch of 6 um. M7 carries power only in vertical columns at fixed x positions,
 and every via stack from M8 down to M6 sits on one, so the stacks take
 no M7 track outside the columns. Over the spine the columns sit at the
-edges of the hit-bus bundle. A column of each net runs over each pair of
-merge banks, because the banks draw the densest current (4 mW in
-281 um2). The engine's grid is M1 and M2 rails, M5 straps (also across
+edges of the hit-bus bundle. Each engine has ten pairs of columns, and
+one pair runs over its merge banks, because the banks draw the densest
+current (4 mW in 281 um2). The engine's grid is M1 and M2 rails, M5 straps (also across
 the macros' M4 supply pins) and M6 straps, and its supply pins are its
 M6 straps. The M6 strap pitch is set so that every M7 column crosses
 straps of both nets.
