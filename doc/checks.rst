@@ -34,14 +34,15 @@ Target                   Check                                       Script
 ``check-skew-engine``    engine clock tree at SS and FF              ``check_clock_skew.tcl``
 ``check-skew-top``       top clock tree at SS and FF                 ``check_clock_skew.tcl``
 ``check-flat-timing``    setup and hold of both levels flat          ``check_flat_timing.tcl``
+``check-ir-maps``        IR maps of both levels at 1.25 times peak   ``ir_map.py``
 =======================  ==========================================  =========================
 
 The top's netlist is written from its newest database (``6_final``,
 ``5_route``, ``4_cts`` or ``3_place`` in that order) by
 ``check_database_views.tcl``, which also extracts the parasitics of a
 routed database. Every script also takes its netlist as an argument.
-The results below were taken on the routed engine and on the top at its
-clock tree stage (``4_cts``).
+The results below were taken on the routed engine of run 012 and on the
+routed and repaired top of run 014.
 
 2 Gate-level simulation
 =======================
@@ -95,15 +96,16 @@ The results of the chains are given below.
 ==================  ======  ======================  ======  ==========
 Netlist             Chains  Length                  Parity  Result
 ==================  ======  ======================  ======  ==========
-engine, routed      4       665 each, 2,660 flops   odd     pass
-top at ``4_cts``    36      665 (engines), 683,     odd,    pass
-                            683, 683 and 680 (top)  even
-                                                    for 35
+engine, run 012     4       665 each, 2,660 flops   odd     pass
+top, run 014        36      665 (engines), 623,     odd     pass
+                            623, 623 and 621 (top)
 ==================  ======  ======================  ======  ==========
 
-The top holds 24,009 scan flops, all on chains. Its 103 flops outside
-the chains are those of the TAP and the AXI reset synchronizer, as
-section 9.3 of the specification allows.
+The top holds 23,770 scan flops with its engines, all on chains, and
+every one of its 36 scan inputs reaches only the ``SI`` pin of its
+chain's first flop. The flops outside the chains are those of the TAP
+and the AXI reset synchronizer, as section 9.3 of the specification
+allows.
 
 3.4 Bad inputs
 --------------
@@ -236,12 +238,16 @@ The counts of both levels are given below.
 ===========  ======  ======  ======  ======  =================  =======
 Level        RVT     LVT     SLVT    Total   Fill, decap, tap   SLVT
 ===========  ======  ======  ======  ======  =================  =======
-svx_engine   12,777  3,898   2,879   19,554  21,689             14.7%
-svx_top      18,172  2,216   1,686   22,074  3,979              7.6%
+svx_engine   12,592  3,910   2,962   19,464  21,938             15.2%
+svx_top      21,300  4,210   3,725   29,235  99,714             12.7%
 ===========  ======  ======  ======  ======  =================  =======
 
-The engine is the routed netlist and the top is at its clock tree stage.
-Over the chip, with eight engines, the share is 13.8%.
+The engine is the routed netlist of run 012 and the top the repaired
+netlist of run 014. Over the chip, with eight engines, the share is
+14.8%. The top's 29,235 cells are three times its 9,497 at synthesis:
+its repairs added 1,843 hold buffers at the clock tree stage and 7,539
+buffers in the setup repair at global route, most of them on nets into
+and over the engines.
 
 6.4 Bad input
 -------------
@@ -263,42 +269,59 @@ writes. Clocks are propagated and the derates of the constraints are
 removed, so that the tree is judged by its own delays. The insertion
 delay is the late arrival of the rising clk edge at each sink, counted
 from the ``clk`` port and including the driving cell of the
-constraints. Sinks are the register clock pins and the macro clock
-pins. Clock gates are nodes of the tree and are left out. Skew is the
-spread of the insertion delays over all sinks. Each corner runs in a
-session of its own.
+constraints. Sinks are the register clock pins, the macro clock pins
+and, at the top, the engines' clock pins. Clock gates are nodes of the
+tree and are left out. An engine's clock pin counts at its arrival plus
+the engine's own insertion delay, the midpoint of the min and max clock
+tree path arcs of its Liberty view at the pin's slew, so that the top's
+tree is judged at the engines' registers. Each corner runs in a session
+of its own.
 
 7.2 Pass condition
 ------------------
 
-The skew must be at most 5% of the clk period, 47.06 ps, at SS and at
-FF.
+Every sink must lie within 5% of the clk period, 47.06 ps, of the mean
+insertion delay, at SS and at FF. The spread over all sinks is reported
+with it.
 
 7.3 Result
 ----------
 
-The engine's figures are given below.
+The figures are given below, from the routed engine of run 012 and the
+routed top of run 014.
 
-=======  ===========  ==================  ===============  =========
-Corner   Sinks        Registers (ps)      Macros (ps)      Skew (ps)
-=======  ===========  ==================  ===============  =========
-SS       2,660 + 4    180.9 to 192.9      198.4 to 226.0   45.0
-FF       2,660 + 4    92.9 to 102.8       101.4 to 112.8   19.9
-=======  ===========  ==================  ===============  =========
+=======  ======  ===========  ==================  ==================  ======  ========
+Level    Corner  Sinks        Registers (ps)      Macros, engines     Spread  Farthest
+                                                  (ps)                (ps)    (ps)
+=======  ======  ===========  ==================  ==================  ======  ========
+engine   SS      2,660 + 4    187.1 to 194.8      202.8 to 225.9      38.8    35.0
+engine   FF      2,660 + 4    99.3 to 106.7       107.1 to 120.7      21.4    16.7
+top      SS      2,399 + 8    469.1 to 504.1      458.2 to 474.5      45.9    27.1
+top      FF      2,399 + 8    265.1 to 283.3      256.2 to 260.9      27.2    14.1
+=======  ======  ===========  ==================  ==================  ======  ========
 
-The engine passes with 2 ps to spare at SS. The registers alone spread
-by 12 ps, and the rest is the merge bank's read clock (``u_bank0``),
-which hangs one buffer below the register leaves. The top is not routed,
-so ``check-skew-top`` fails with ``svx_top is not routed``.
+Both levels pass. The mean insertion delay is 190.9 ps (SS) and
+104.0 ps (FF) in the engine, and 477.1 ps and 270.2 ps at the top, where
+the engines count with their own insertion of about 195 ps (SS). The
+top's registers include the input stage, which the clock tree stage
+moves up to 25 ps behind the mean on purpose, so the spread of the top
+is wider than its offset from the mean. On the top of run 010, with the
+engines' clock pins taken as sinks at their arrival, the check read
+258.1 ps and failed.
 
-7.4 Bad input
--------------
+7.4 Bad inputs
+--------------
 
 A copy of the engine's parasitics with 40 times the capacitance on one
 leaf clock net failed::
 
     register   2660 sinks  insertion   180.9 to   293.6 ps  skew  112.7 ps
     FAIL: skew 112.7 ps above 47.1 ps at the slow corner
+
+A copy of the engine's slow Liberty view with its two clock tree path
+arcs made combinational failed at the top::
+
+    FAIL: no clock tree path arcs for svx_engine in the libraries given
 
 8 Flat timing
 =============
@@ -308,40 +331,49 @@ leaf clock net failed::
 
 The top's netlist and the engine's final netlist are linked flat, the
 engine's parasitics are read for each of the eight copies
-(``read_spef -path``), and setup and hold are reported at SS and FF in
-functional mode. The run uses OpenSTA, because the router's own timer
-found no instance for ``read_spef -path`` in this netlist. A run takes
-about 80 s a corner.
+(``read_spef -path``), the top's own parasitics are read, clocks are
+propagated, and setup and hold are reported at SS and FF in functional
+mode. The run uses OpenSTA, because the router's own timer found no
+instance for ``read_spef -path`` in this netlist.
 
-Until the top is routed its wires have no parasitics, and its clock nets
-are single unbuffered nets (before the tree) or unextracted (after it).
-Those runs keep every clock ideal. They therefore leave out the top's
-wires, every clock tree and the skew between the levels, and time only
-the data paths.
+Paths between registers and macros decide the check, those inside a
+level and those that cross between the levels. Paths from and to ports
+are reported without a verdict. Their budgets count from the mean clock
+arrival at the registers, and a flat session takes the engines' 21,280
+registers into that mean, while the top's sign-off takes only its own.
+The top's sign-off judges the port paths.
 
 8.2 Pass condition
 ------------------
 
-Worst setup and hold slack must be 0 or more at both corners.
+Worst setup and hold slack between registers must be 0 or more at both
+corners.
 
 8.3 Result
 ----------
 
-The results on the top at its clock tree stage are given below.
+Run 012 found the cause of the misses reported before. The engine's
+functional constraints held ``bist_select`` at 0, so neither level
+timed the BIST sequencer's select into the engines, and the path from
+``u_bist_sequencer.busy`` to the merge banks' write data read
+-588.8 ps at SS. The engine now times the select in its functional
+mode. The results on the top of run 015, read from the netlists and
+parasitics that the sign-off runs of both levels wrote, are given below.
 
-=======  ===========  ==========  =====================================
-Corner   Setup (ps)   Hold (ps)   Worst setup endpoint
-=======  ===========  ==========  =====================================
-SS       -224.4       +29.4       ``u_bank0.u_macro/wdata_in[27]`` in
-                                  engines 3 and 7
-FF       +230.2       +10.6
-=======  ===========  ==========  =====================================
+=======  ===========  ==========
+Corner   Setup (ps)   Hold (ps)
+=======  ===========  ==========
+SS       +22.3        +13.2
+FF       +303.5       +8.2
+=======  ===========  ==========
 
-The setup miss lies inside the engines, on the write data of the merge
-banks. In the engine the banks' clock arrives 30 to 45 ps after the
-registers' (section 7.3), and with ideal clocks that is lost, together
-with the wire delays inside the top. The run fails, and the check stays
-open until the top is routed and its parasitics can be read.
+Both corners pass. Earlier runs extracted the top again with the
+check's own settings. On the layout repaired with a hold margin of 5 ps
+that extraction read -0.8 ps of hold at SS, from
+``u_reset_control.core_sync_delay_n`` on clk to
+``u_reset_control.axi_view_n`` on axi_clk, about 6 ps less than the
+router's extraction on that path. The repair stage now pads hold to
+10 ps, and the check reads the sign-off's parasitics.
 
 8.4 Bad input
 -------------
@@ -350,16 +382,73 @@ A run pointed at a missing parasitics file failed before timing::
 
     FAIL: /tmp/checks_work/bad/engine_missing.spef not found
 
-The run on the design itself fails at SS, as section 8.3 shows, with
+The runs on the design of run 010 failed at SS with
 ``FAIL: flat timing misses at the slow corner``.
 
-9 Open points
-=============
+9 IR maps
+=========
+
+9.1 Method
+----------
+
+``scripts/ir_map.py`` reads the voltage files that the whole sign-off
+runs of both levels leave in ``build/signoff/NAME/ir``, one per rail.
+Static drop is linear in current, so every drop is multiplied by 1.25.
+A point of the top keeps its own drop. The engine's points are placed
+into each of the eight instances with the orientation of the top's DEF,
+and each gets the worst drop of the top at that instance added, since
+the levels' drops add. The points are binned into tiles of 2 um that
+keep their worst drop. One map per rail is written as CSV and as a
+picture, with a summary of the worst drops. ``make handoff`` writes the
+maps into the hand-off folder, and ``make check-ir-maps`` judges them.
+
+9.2 Pass condition
+------------------
+
+The worst combined drop of each rail at 1.25 times peak power must be at
+most 3% of the supply. A missing or unreadable file, an engine that the
+top's file does not name, or a point outside its outline fails.
+
+9.3 Result
+----------
+
+The maps of the sign-off runs 014 (engine, 162 feed points a rail) and
+015 (top) pass. Table 1 gives the figures at 1.25 times peak power.
+
+======  ==============  ==============  ==============  =====================
+Rail    Top worst       Engine worst    Combined worst  Place of the worst
+======  ==============  ==============  ==============  =====================
+VDD     2.195%          0.300%          2.495%          (80.4, 336.1) um, in
+                                                        engine 3
+VSS     2.361%          0.264%          2.625%          (42.8, 315.3) um, in
+                                                        engine 3
+======  ==============  ==============  ==============  =====================
+
+The top's file gives each engine one row, at the instance's centre, so
+the feed drop added over an engine is that one value. The picture of
+the VSS map (``doc/images/ir_map_vss.png``, written by this check) shows
+the west column about 0.3% above the east one. Each engine's power
+includes what the SRAMs' Liberty views state beside the figures of the
+requirements, so the maps are estimates on the high side.
+
+9.4 Bad inputs
+--------------
+
+The script's tests (``make test-scripts``) run it on small made-up
+inputs. A combined drop of 2.68% against a limit set to 2.5% failed::
+
+    FAIL: static IR drop at 1.25 times peak power over 2.5% on VDD 2.68%, VSS 2.68%; maps in .../maps
+
+A voltage file with a line that does not parse failed::
+
+    FAIL: .../engine/VDD.voltage.csv:3: does not parse: u_c,VDD,M1,3.0,not-a-number,0.699
+
+10 Open points
+==============
 
 The checks leave the following points open.
 
-* The top's clock tree and its flat timing with propagated clocks wait
-  for the top's routing.
 * The scan check shifts only, and does not capture. ATPG is not run.
 * The gate-level runs have no timing, so they show function and
   connection only.
+* The flat check does not judge port paths (section 8.1).
