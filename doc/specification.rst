@@ -771,11 +771,12 @@ are 70.7 um apart.
 The top's M9 (vertical) and M8 (horizontal) straps of each net run at a
 pitch well below the bump pitch, so that the two layers of a net cross
 many times between bumps. The two layers carry nothing but the supply
-and cover most of the die. Each bump column has a pair of M9 straps
-4.8 um wide, VDD west and VSS east of the bump centres, 0.7 um from
-them, at a pitch of 12.5 um, and each bump lands on the strap of its
-net. M8 straps are 2 um wide, the layer's largest width, at a pair
-pitch of 6 um. M7 carries power only in vertical columns at fixed x positions,
+and cover most of the die with straps of 2 um, the largest width that
+the rules allow on either. Under each bump column two VDD straps of M9
+lie west of the bump centres and two VSS straps east of them, the inner
+ones 0.7 um from the centre and each pair 1 um apart, repeated at a
+pitch of 12.5 um, and each bump lands on the two straps of its net. M8
+straps run at a pair pitch of 6 um. M7 carries power only in vertical columns at fixed x positions,
 and every via stack from M8 down to M6 sits on one, so the stacks take
 no M7 track outside the columns. Over the spine the columns sit at the
 edges of the hit-bus bundle. Each engine has ten pairs of columns, and

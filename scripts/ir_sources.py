@@ -12,8 +12,10 @@ BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
 PAD_HALF = 8.0
 STRAP_GAP = 0.7
-STRAP_WIDTH = 4.8
-POINT_X = (STRAP_GAP + 0.8, STRAP_GAP + STRAP_WIDTH / 2, STRAP_GAP + STRAP_WIDTH - 0.8)
+STRAP_WIDTH = 2.0
+STRAP_SPACING = 1.0
+POINT_X = (STRAP_GAP + 0.5, STRAP_GAP + STRAP_WIDTH - 0.5,
+           STRAP_GAP + STRAP_WIDTH + STRAP_SPACING + 0.5, STRAP_GAP + 2 * STRAP_WIDTH + STRAP_SPACING - 0.5)
 POINT_Y = (-6.0, -2.0, 2.0, 6.0)
 ENGINE_COPY = "g_engine[0].u_engine"
 
@@ -52,7 +54,7 @@ def on_net(nets, net, layer, x, y):
 
 
 def top_sources(die, nets):
-    """Points spread over each bump's pad on the widened M9 strap of its net."""
+    """Points spread over each bump's pad on the two M9 straps of its net."""
     sources = {"VDD": [], "VSS": []}
     column = 0
     while BUMP_OFFSET + column * BUMP_PITCH < die[2]:
@@ -108,7 +110,7 @@ def main():
     die, nets, components = read_def(args.top_def)
     if args.level == "top":
         sources = top_sources(die, nets)
-        layer_note = "M9 landings"
+        layer_note = "M9 straps under the bumps"
     else:
         if not args.engine_lef:
             sys.exit("the engine level needs --engine-lef")

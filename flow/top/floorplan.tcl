@@ -277,14 +277,19 @@ foreach {net x} $columns {
 # M8 and M9 carry nothing but the supply, so they cover most of the die.
 # With the engines at their own runs' 35.3 mW, straps of 1.6 um on both
 # layers dropped 3.6% on VDD and 3.9% on VSS at the engines, and 2.6% at
-# the top's own cells farthest from a bump. M8 takes its widest strap,
-# 2 um, at the spacing of 1 um that such a strap needs. Under every bump
-# column the VDD strap of M9 lies west of the bump centre and the VSS
-# strap east of it, 0.7 um from it.
+# the top's own cells farthest from a bump. Both layers take straps of
+# 2 um, the widest that the rules allow, M8 at a pair pitch of 6 um with
+# the 1 um spacing that such a strap needs. Under every bump column two
+# VDD straps of M9 lie west of the bump centre and two VSS straps east
+# of it, the inner ones 0.7 um from it and each pair 1 um apart, and the
+# bump lands on the two of its net. The inner straps come from the grid
+# generator and the outer ones are added after it (see below).
 set strap_pitch 12.5
 set strap_gap   0.7
-set m9_width    4.8
-add_pdn_stripe -grid top_grid -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000
+set m9_width    2.0
+set m9_spacing  1.0
+add_pdn_stripe -grid top_grid -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000 \
+  -extend_to_boundary
 add_pdn_stripe -grid top_grid -layer M9 -width $m9_width -spacing [expr {2 * $strap_gap}] \
   -pitch $strap_pitch \
   -offset [expr {$bump_offset - $strap_gap - $m9_width / 2.0 - $strap_pitch - $core_margin}] \
@@ -303,36 +308,64 @@ add_pdn_connect -grid engine_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# --------------------------------------------------------------------
-# Bump landings
-# --------------------------------------------------------------------
-
-# Bumps sit at 25 + 50k um from the lower-left corner, VDD where the row
-# and column indices add up to an even number. Under each one the strap
-# of its net is the landing, drawn again over the pad's height.
+# The grid generator draws a second stripe of one layer and net in the
+# same grid only in part, so the outer M9 straps are drawn here, each
+# beside an inner strap of its net, away from the bump centre, with the
+# generator's own M8 to M9 via array wherever it crosses an M8 strap of
+# its net.
 set m9 [[ord::get_db_tech] findLayer M9]
-set landings 0
-for {set column 0} {$bump_offset + $column * $bump_pitch < $die_width} {incr column} {
-  for {set row 0} {$bump_offset + $row * $bump_pitch < $die_height} {incr row} {
-    set x [expr {$bump_offset + $column * $bump_pitch}]
-    set y [expr {$bump_offset + $row * $bump_pitch}]
-    if {($row + $column) % 2 == 0} {
-      set net [$block findNet VDD]
-      set x_low  [expr {$x - $strap_gap - $m9_width}]
-      set x_high [expr {$x - $strap_gap}]
-    } else {
-      set net [$block findNet VSS]
-      set x_low  [expr {$x + $strap_gap}]
-      set x_high [expr {$x + $strap_gap + $m9_width}]
+set m8 [[ord::get_db_tech] findLayer M8]
+set outer_step [expr {round(($m9_width + $m9_spacing) * $unit)}]
+set core_box   [$block getCoreArea]
+foreach {net_name side} {VDD -1 VSS 1} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set inner {}
+  set m8_straps {}
+  set via "NULL"
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set candidate [$box getBlockVia]
+      if {$candidate eq "NULL"} {
+        set candidate [$box getTechVia]
+      }
+      if {$candidate ne "NULL" && [[$candidate getBottomLayer] getName] eq "M8"} {
+        set via $candidate
+      }
+    } elseif {[$box getTechLayer] eq $m9 && [$box getDX] == round($m9_width * $unit)} {
+      lappend inner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$box getTechLayer] eq $m8} {
+      lappend m8_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set swire [lindex [$net getSWires] 0]
-    odb::dbSBox_create $swire $m9 \
-      [expr {round($x_low * $unit)}] [expr {round(($y - $pad_half) * $unit)}] \
-      [expr {round($x_high * $unit)}] [expr {round(($y + $pad_half) * $unit)}] STRIPE
-    incr landings
   }
+  if {$via eq "NULL" || [llength $inner] == 0} {
+    error "$net_name: no inner M9 strap or no M8 to M9 via array to copy"
+  }
+  set added 0
+  foreach strap $inner {
+    lassign $strap x_low y_low x_high y_high
+    set x_low  [expr {$x_low + $side * $outer_step}]
+    set x_high [expr {$x_high + $side * $outer_step}]
+    if {$x_low < [$core_box xMin] || $x_high > [$core_box xMax]} {
+      continue
+    }
+    set crossings {}
+    foreach crossing $m8_straps {
+      lassign $crossing m8_x_low m8_y_low m8_x_high m8_y_high
+      if {$m8_x_low <= $x_low && $m8_x_high >= $x_high && $m8_y_low >= $y_low && $m8_y_high <= $y_high} {
+        lappend crossings [expr {($m8_y_low + $m8_y_high) / 2}]
+      }
+    }
+    if {[llength $crossings] == 0} {
+      continue
+    }
+    odb::dbSBox_create $swire $m9 $x_low $y_low $x_high $y_high STRIPE
+    incr added
+    foreach y_centre $crossings {
+      odb::dbSBox_create $swire $via [expr {($x_low + $x_high) / 2}] $y_centre STRIPE
+    }
+  }
+  puts "$net_name: $added outer M9 straps"
 }
-puts "bump landings: $landings"
 
 # --------------------------------------------------------------------
 # Pins
