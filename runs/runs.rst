@@ -42,12 +42,18 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 014  top     global      -13.6     -20.2    +5.3     0                n/a  83,864 um2, 3,187 um2
 014  top     routed      +17.1     0        -2.3     0                0    83,864 um2, 3,187 um2
 014  top     repaired    +7.6      0        +9.8     0                0    83,864 um2, 3,190 um2
+016  top     placement   +54.1     0        -6.5     2 edges          n/a  83,864 um2, 2,410 um2
+016  top     clock tree  +15.6     0        +5.2     n/a              n/a  83,864 um2, 2,546 um2
+016  top     global      +20.1     0        +5.1     0                n/a  83,864 um2, 2,712 um2
+016  top     routed      +34.3     0        -5.6     0                0    83,864 um2, 2,712 um2
+016  top     repaired    +8.8      0        +10.0    0                0    83,864 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 013's row is its layout with hold repair on the missed ends only.
-Run 014's rows are the layout that the make targets give today, with
+Run 016's rows are the layout that the make targets give today, with
 the top's grid of that run and the repair stage on the routed database
-(row repaired), and run 012's row is the engine that they give. Run 003
+(row repaired), and run 012's row is the engine that they give. Run 014
+is the same flow with the M9 straps of that run. Run 003
 gives its best variant. Run 007 replaces the placement of run 004 with
 one built from the routed engine, and its routed row leaves out three
 bump landings that reach past the die edge.
