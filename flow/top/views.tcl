@@ -73,10 +73,35 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 # Views
 # --------------------------------------------------------------------
 
-# Every signal layer is closed to the chip, and the M9 straps stay open
-# as the supply pins under the bumps. The outline does not depend on the
-# corner, so the slow session writes the LEF.
+# Every signal layer is closed to the chip, and the M9 straps are the
+# supply pins under the bumps. The database's supply pins are only the
+# M8 strap ends at the die edge, so the M9 straps are added to them for
+# this session. The outline does not depend on the corner, so the slow
+# session writes the LEF.
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set m9 [[ord::get_db_tech] findLayer M9]
+  foreach {net_name sig_type} {VDD POWER VSS GROUND} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+      $bterm setSigType $sig_type
+      $bterm setIoType INOUT
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    set straps 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m9} {
+          odb::dbBox_create $bpin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr straps
+        }
+      }
+    }
+    puts "$net_name: $straps M9 straps as pins"
+  }
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
 }
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
