@@ -42,7 +42,7 @@ The top's netlist is written from its newest database (``6_final``,
 ``check_database_views.tcl``, which also extracts the parasitics of a
 routed database. Every script also takes its netlist as an argument.
 The results below were taken on the routed engine of run 012 and on the
-routed and repaired top of run 014.
+routed and repaired top of run 016.
 
 2 Gate-level simulation
 =======================
@@ -97,7 +97,7 @@ The results of the chains are given below.
 Netlist             Chains  Length                  Parity  Result
 ==================  ======  ======================  ======  ==========
 engine, run 012     4       665 each, 2,660 flops   odd     pass
-top, run 014        36      665 (engines), 623,     odd     pass
+top, run 016        36      665 (engines), 623,     odd     pass
                             623, 623 and 621 (top)
 ==================  ======  ======================  ======  ==========
 
@@ -239,15 +239,15 @@ The counts of both levels are given below.
 Level        RVT     LVT     SLVT    Total   Fill, decap, tap   SLVT
 ===========  ======  ======  ======  ======  =================  =======
 svx_engine   12,592  3,910   2,962   19,464  21,938             15.2%
-svx_top      21,300  4,210   3,725   29,235  99,714             12.7%
+svx_top      17,893  2,094   2,053   22,040  96,286             9.3%
 ===========  ======  ======  ======  ======  =================  =======
 
 The engine is the routed netlist of run 012 and the top the repaired
-netlist of run 014. Over the chip, with eight engines, the share is
-14.8%. The top's 29,235 cells are three times its 9,497 at synthesis:
-its repairs added 1,843 hold buffers at the clock tree stage and 7,539
-buffers in the setup repair at global route, most of them on nets into
-and over the engines.
+netlist of run 016. Over the chip, with eight engines, the share is
+14.5%. The top's 22,040 cells are more than twice its 9,497 at
+synthesis, mostly hold buffers of the clock tree stage (1,843 in run
+014) and buffers of the setup repair at global route (7,539 in run 014,
+on nets into and over the engines).
 
 6.4 Bad input
 -------------
@@ -288,7 +288,7 @@ with it.
 ----------
 
 The figures are given below, from the routed engine of run 012 and the
-routed top of run 014.
+routed top of run 016.
 
 =======  ======  ===========  ==================  ==================  ======  ========
 Level    Corner  Sinks        Registers (ps)      Macros, engines     Spread  Farthest
@@ -296,12 +296,12 @@ Level    Corner  Sinks        Registers (ps)      Macros, engines     Spread  Fa
 =======  ======  ===========  ==================  ==================  ======  ========
 engine   SS      2,660 + 4    187.1 to 194.8      202.8 to 225.9      38.8    35.0
 engine   FF      2,660 + 4    99.3 to 106.7       107.1 to 120.7      21.4    16.7
-top      SS      2,399 + 8    469.1 to 504.1      458.2 to 474.5      45.9    27.1
-top      FF      2,399 + 8    265.1 to 283.3      256.2 to 260.9      27.2    14.1
+top      SS      2,399 + 8    467.3 to 502.8      456.5 to 471.4      46.4    27.5
+top      FF      2,399 + 8    263.0 to 282.0      254.1 to 258.8      27.9    14.1
 =======  ======  ===========  ==================  ==================  ======  ========
 
 Both levels pass. The mean insertion delay is 190.9 ps (SS) and
-104.0 ps (FF) in the engine, and 477.1 ps and 270.2 ps at the top, where
+104.0 ps (FF) in the engine, and 475.3 ps and 268.2 ps at the top, where
 the engines count with their own insertion of about 195 ps (SS). The
 top's registers include the input stage, which the clock tree stage
 moves up to 25 ps behind the mean on purpose, so the spread of the top
@@ -357,13 +357,13 @@ functional constraints held ``bist_select`` at 0, so neither level
 timed the BIST sequencer's select into the engines, and the path from
 ``u_bist_sequencer.busy`` to the merge banks' write data read
 -588.8 ps at SS. The engine now times the select in its functional
-mode. The results on the top of run 015, read from the netlists and
+mode. The results on the top of run 016, read from the netlists and
 parasitics that the sign-off runs of both levels wrote, are given below.
 
 =======  ===========  ==========
 Corner   Setup (ps)   Hold (ps)
 =======  ===========  ==========
-SS       +22.3        +13.2
+SS       +22.3        +16.3
 FF       +303.5       +8.2
 =======  ===========  ==========
 
@@ -413,14 +413,14 @@ top's file does not name, or a point outside its outline fails.
 ----------
 
 The maps of the sign-off runs 014 (engine, 162 feed points a rail) and
-015 (top) pass. Table 1 gives the figures at 1.25 times peak power.
+016 (top) pass. Table 1 gives the figures at 1.25 times peak power.
 
 ======  ==============  ==============  ==============  =====================
 Rail    Top worst       Engine worst    Combined worst  Place of the worst
 ======  ==============  ==============  ==============  =====================
-VDD     2.195%          0.300%          2.495%          (80.4, 336.1) um, in
+VDD     2.457%          0.300%          2.757%          (80.4, 336.1) um, in
                                                         engine 3
-VSS     2.361%          0.264%          2.625%          (42.8, 315.3) um, in
+VSS     2.600%          0.264%          2.864%          (42.8, 315.3) um, in
                                                         engine 3
 ======  ==============  ==============  ==============  =====================
 
