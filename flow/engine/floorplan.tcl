@@ -189,51 +189,7 @@ foreach inst [list {*}$banks $scattering $geometry] {
 # Power grid
 # --------------------------------------------------------------------
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# The M6 straps are the engine's supply pins. The top's M7 power columns
-# cross them and drop vias at every crossing of their own net. The pairs
-# are placed so that they still cover the landings of the 0.288 straps
-# they replaced (centres 1.540 and 1.924 um), because the top's via
-# stacks and the feed points were made from that view.
-define_pdn_grid -name engine_grid -voltage_domains CORE -pins M6
-add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid engine_grid -layer M5 -width 0.120 -spacing 0.072 \
-  -pitch 4.320 -offset 1.500
-add_pdn_stripe -grid engine_grid -layer M6 -width 0.544 -spacing 0.096 \
-  -pitch 4.320 -offset 0.872
-add_pdn_connect -grid engine_grid -layers {M1 M2}
-add_pdn_connect -grid engine_grid -layers {M2 M5}
-add_pdn_connect -grid engine_grid -layers {M5 M6}
-
-# The drop analysis draws a macro's current at the middle of its M4
-# supply bars, so the current must cross half the macro from the nearest
-# column. The M5 straps over the macros therefore lie on a 1.6 um pitch
-# in engine coordinates that puts a strap under every column (VDD at 9.5
-# and VSS at 13.5 um, repeating every 16 um). At 0.408 um they take 56 V5
-# cuts at each M6 crossing and seven V4 cuts on each bar.
-set vdd_column      9.500
-set macro_pitch     1.600
-set macro_strap     0.408
-set macro_strap_gap [expr {$macro_pitch / 2 - $macro_strap}]
-
-foreach inst [list {*}$banks $scattering $geometry] {
-  set left   [expr {double([[$inst getBBox] xMin]) / $unit}]
-  set first  [expr {$vdd_column + ceil(($left - $vdd_column) / $macro_pitch - 1e-6) * $macro_pitch}]
-  set grid   grid_[string map {. _} [$inst getName]]
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list [$inst getName]] \
-    -halo [list $halo_x $halo_y $halo_x $halo_y]
-  add_pdn_stripe -grid $grid -layer M5 -width $macro_strap -spacing $macro_strap_gap \
-    -pitch $macro_pitch -offset [expr {$first - $left}] -starts_with POWER
-  add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M6}
-}
-
-pdngen
+source $repo_dir/flow/engine/grid.tcl
 
 # --------------------------------------------------------------------
 # Pins
