@@ -166,7 +166,7 @@ endef
 # Engine
 # --------------------------------------------------------------------
 
-$(ENGINE_PD)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/engine/floorplan.tcl
+$(ENGINE_PD)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_SDC) $(FLOW_COMMON) $(FLOW_DIR)/engine/floorplan.tcl $(FLOW_DIR)/engine/grid.tcl
 	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/floorplan.tcl,engine_floorplan)
 
 $(ENGINE_PD)/2_scan.odb: $(ENGINE_PD)/1_floorplan.odb $(FLOW_SCAN) $(FLOW_DIR)/engine/scan.tcl
@@ -182,7 +182,7 @@ $(ENGINE_VIEWS) &: $(ENGINE_PD)/3_place.odb $(ENGINE_SDC) $(FLOW_DIR)/engine/abs
 # Top
 # --------------------------------------------------------------------
 
-$(TOP_PD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(FLOW_DIR)/top/floorplan.tcl
+$(TOP_PD)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(FLOW_DIR)/top/floorplan.tcl $(FLOW_DIR)/top/grid.tcl
 	$(call run_layout,svx_top,$(FLOW_DIR)/top/floorplan.tcl,top_floorplan)
 
 $(TOP_PD)/2_scan.odb: $(TOP_PD)/1_floorplan.odb $(FLOW_SCAN) $(FLOW_DIR)/top/scan.tcl
