@@ -203,9 +203,13 @@ check_placement -verbose
 # --------------------------------------------------------------------
 
 file delete $reports_dir/5_route_drc.rpt
+# Signal wires start at M2, as in the platform's own flow. Routed from M1,
+# the router ran a short M1 jog across the horizontal arm of a cell's pin,
+# right over the cell's V0, so the M1 there grew taller than the V0
+# (V0.M1.AUX.3, one marker a level in runs 016 and 017).
 detailed_route \
   -output_drc           $reports_dir/5_route_drc.rpt \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer    $top_layer \
   -droute_time_limit    3600
 
