@@ -1,0 +1,446 @@
+.. ====================================================================
+.. integration.rst: svx_top data for the chip integration
+.. ====================================================================
+
+########################################
+dorchester-svx integration data
+########################################
+
+1 Block
+=======
+
+``svx_top`` is the secondary-vertex road extender of the tracking-trigger
+ASIC, built in ASAP7 for a core clock of 1.0625 GHz. It is delivered as
+one hard block of 233.010 x 359.910 um. The block contains eight copies
+of the engine partition ``svx_engine`` (87.264 x 78.030 um), and each
+engine holds four SRAM macros, two 1R1W merge banks
+(``fakeregfile_128x64``) and two 1RW tables (``fakeram7_128x64``). Its
+function and registers are given in the specification and its ports in
+the interface specification.
+
+The block is not signed off. The engine's whole sign-off run (run 014)
+passes. The top's whole run (run 016) passes 28 checks, among them
+setup and hold in every mode (worst +7.9 ps setup at SS and +7.3 ps
+hold), LVS and equivalence, and fails two. Its static drop at the
+engines is over the top's share (section 10), and the DRC deck reports
+three rules. The largest is M4.W.3 with 2,882 markers on the
+engine grid's vias to the SRAM supply pins, inside the engines. M4.S.2
+(54 markers) and V0.M1.AUX.3 (1 marker) are not yet traced to their
+shapes.
+
+Every figure below names the run that gave it. The hand-off views of
+section 11 are those of run 016, which holds the engine layout of run
+012.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 233.010 x 359.910 um with its origin at the
+lower-left corner. Coordinates in this document are in that frame, with
+the block unrotated. Inside, signals are routed on M1 to M7, and M8 and
+M9 carry only the supply. The LEF obstructs M1 to M9 over the whole
+outline, so the chip routes no wire across the block.
+
+2.2 Signal pins
+---------------
+
+Pins on the west and east edges are on the horizontal layers M4 and M6,
+and pins on the north and south edges on the vertical layers M3 and M5,
+at least one track apart. The table gives the pins of the hand-off LEF
+of run 016, with the span of their centres along the edge.
+
+=====  ========================================  =====  ============  ===================
+Edge   Ports                                     Pins   Layers        Span (um)
+=====  ========================================  =====  ============  ===================
+west   ``trk0_*``, ``trk1_*``                    260    M4 145,       y 174.540 to
+                                                        M6 115        185.148
+east   ``req0_*``, ``req1_*``                    132    M4 79, M6 53  y 174.540 to
+                                                                      185.148
+north  ``hit_in[319:0]``                         320    M3 192,       x 103.644 to
+                                                        M5 128        127.665
+south  ``hit_out[319:0]``                        320    M3 197,       x 105.420 to
+                                                        M5 123        129.933
+south  clocks, resets, ``s_axi_*``, TAP,         197    M3 122,       x 2.025 to
+       ``test_mode``, ``scan_en``,                      M5 75         230.985
+       ``scan_in[35:0]``, ``scan_out[35:0]``
+=====  ========================================  =====  ============  ===================
+
+The 1,229 signal pins enter the west and east edges at the mouths of the
+middle channels, and the north and south edges over the spine. On the
+south edge the register port lies from x 2.0 to 99.8 um and most scan
+pins from 89.8 to 143.2 um, but ``scan_in[32]`` stands at 2.1 um and
+``scan_in[35:33]`` at 230.9 to 231.0 um. The clock, reset and test
+control pins are listed below.
+
+=============  =====  ==========
+Pin            Layer  x (um)
+=============  =====  ==========
+``clk``        M5     92.076
+``axi_clk``    M3     92.493
+``rst_n``      M3     92.673
+``tdo``        M5     92.940
+``tms``        M3     92.997
+``tdi``        M3     93.357
+``tck``        M5     93.420
+``trst_n``     M5     93.756
+``axi_rst_n``  M3     95.049
+``test_mode``  M3     104.805
+``scan_en``    M5     114.204
+=============  =====  ==========
+
+3 Bumps and supply
+==================
+
+3.1 Bump array
+--------------
+
+The top's grid is built for a bump array of 50 um pitch whose centres
+lie at 25 um plus multiples of 50 um from the block's lower-left corner.
+The chip's array must be placed so that its bumps fall on these
+positions. Over the outline they form five columns (x = 25, 75, 125, 175
+and 225 um) and seven rows (y = 25 to 325 um), 35 bumps in all. A bump
+whose row and column indices, counted from 0 at the lower left, sum to
+an even number is VDD, and one whose indices sum to an odd number is
+VSS. The map below results, with 18 VDD and 17 VSS bumps.
+
+==========  ======  ======  =======  =======  =======
+Row (y)     x 25    x 75    x 125    x 175    x 225
+==========  ======  ======  =======  =======  =======
+6 (325 um)  VDD     VSS     VDD      VSS      VDD
+5 (275 um)  VSS     VDD     VSS      VDD      VSS
+4 (225 um)  VDD     VSS     VDD      VSS      VDD
+3 (175 um)  VSS     VDD     VSS      VDD      VSS
+2 (125 um)  VDD     VSS     VDD      VSS      VDD
+1 (75 um)   VSS     VDD     VSS      VDD      VSS
+0 (25 um)   VDD     VSS     VDD      VSS      VDD
+==========  ======  ======  =======  =======  =======
+
+3.2 Landing on M9
+-----------------
+
+Under each bump column the top's M9 carries two VDD straps west of the
+bump centres and two VSS straps east of them, each 2 um wide. The inner
+straps stand 0.7 um from the centre and the straps of a pair 1 um
+apart. In the column at x = 25 um the VDD straps therefore cover 19.3 to
+21.3 and 22.3 to 24.3 um, and the VSS straps 25.7 to 27.7 and 28.7 to
+30.7 um. The same four straps repeat every 12.5 um across the block, and
+M8 ties them together between the bump columns (specification,
+section 12).
+
+Each bump lands on the two straps of its net. A 16 um pad reaches 8 um
+either side of its centre and so covers the straps of both nets. The
+chip's connection from the pad down to M9 must touch only the two
+straps of the bump's net.
+
+The LEF gives VDD and VSS as the M9 straps, 36 a net, which run from
+y 4.54 to 354.54 um (VDD) and from 1.54 to 357.54 um (VSS). The ends of
+the M8 straps at the west and east edges are pins too (59 VDD and 60 VSS
+on each edge).
+
+3.3 Feeding
+-----------
+
+The block must be fed at every bump of the array. The drop figures of
+section 10 come from a sign-off that feeds each bump at 16 points, four
+on each strap of its net within 6 um of the bump centre (288 points on
+VDD and 272 on VSS), and at no other place. A bump that is left out or
+moved raises the drop above those figures. Drops are given against a
+supply of 0.7 V.
+
+4 Clocks
+========
+
+The block has three clock inputs, listed in the specification, section
+8.1. ``axi_clk`` is ``clk`` divided by two outside the block, with
+rising edges aligned. The constraints define both clocks at their pins
+with the rising edge at time 0 and set no exception between them, and
+the sign-off takes them as related, so every path between the two
+domains is timed as synchronous. The chip must therefore deliver both
+clocks with their rising edges aligned at the block's pins, since the
+block's timing assumes no offset between them there. Every clock
+carries an uncertainty of 28 ps for setup and 8 ps for hold in the
+block's timing.
+
+Port budgets (section 6) count from the mean clock arrival at the
+block's registers. They assume that the chip's registers which launch
+into the block or capture from it are clocked at that arrival, which is
+the block's insertion delay from its clock pin. Every register on a
+port path lies within 5% of the clk period (47.06 ps) of the mean at
+every corner (specification, section 11.3). From the ``clk`` pin, with
+the engines' registers counted, the mean insertion delay is 475.3 ps at
+SS and 268.2 ps at FF (project checks, section 7.3, run 016). The
+Liberty views carry the insertion delay of each corner as clock tree
+path arcs, and the resolved constraints name, for every budget, the
+register nearest the mean as its reference pin.
+
+``tck`` runs at 20 ns and is asynchronous to ``clk``. The TAP and the
+BIST sequencer exchange single bits with the core through two-stage
+synchronizers, so no phase relation between ``tck`` and ``clk`` is
+needed. In shift mode the test clock muxes at the tree roots put ``tck``
+on every register (specification, sections 8.1 and 11.3).
+
+5 Resets
+========
+
+The three resets are asynchronous and active low. The constraints bound
+each from its pin to the registers within one core period (941.176 ps)
+and give them no hold check.
+
+At power-up the core and AXI resets are asserted together, because the
+framing state of the stream ports is cleared only while both are
+asserted at once. Every scanned flip-flop resets synchronously, so
+``clk`` and ``axi_clk`` must run during the reset. The reset check
+asserts all three resets from time 0 and releases them together after
+24 clk cycles (project checks, section 4.1). The specification sets no
+order of release.
+
+After power-up each reset may be used alone. The table condenses the
+specification, section 8.2, which gives the full effects and the edges
+at which the ports stop and start.
+
+=============  ==============================  ===================================
+Reset          Synchronization                 Effect alone
+=============  ==============================  ===================================
+``rst_n``      two stages on ``clk``, asserts  Work in flight is discarded and the
+               and releases on edges shared    registers reset (``run`` 0). Tables
+               with ``axi_clk``                are kept. Open request events are
+                                               closed by one word with ``last``
+                                               and ``empty``.
+``axi_rst_n``  two stages on ``axi_clk``,      The AXI transaction in flight is
+               asserts at once, releases on    dropped. The core and its traffic
+               the second edge                 run on.
+``trst_n``     none, clears the TAP's          The TAP goes to Test-Logic-Reset
+               flip-flops asynchronously       with IDCODE selected. A running
+                                               BIST continues.
+=============  ==============================  ===================================
+
+In test mode the reset synchronizers are bypassed.
+
+6 Port timing
+=============
+
+In every mode each input is driven by a ``BUFx2_ASAP7_75t_R`` and each
+output drives 10 fF, in the constraints and in the sign-off
+configuration alike. A budget is the time the chip takes outside the
+block, counted from the mean clock arrival at the block's registers. For
+an input it is the latest arrival at the pin, and for an output the time
+the chip needs before its capturing edge. The least delay is 0 at every
+port. The budgets are listed below.
+
+=============================  ===============  ==========  ===========  ===========
+Ports                          Clock            Outside     Inside (ps)  Modes
+                                                (ps)
+=============================  ===============  ==========  ===========  ===========
+``trk*``                       ``clk``          470         471          func, bist
+``req*``                       ``clk``          380         561          func, bist
+``hit_in``, ``hit_out``        ``clk``          420         521          func, bist
+``s_axi_*``                    ``axi_clk``      940         942          func, bist
+``tms``, ``tdi``               ``tck``, fall    4,000       6,000        all
+``tdo``                        ``tck``, rise    4,000       6,000        all
+every data and scan port       ``tck``          8,000       12,000       shift
+=============================  ===============  ==========  ===========  ===========
+
+The tester drives ``tms`` and ``tdi`` on the falling edge of ``tck``. The
+TAP launches ``tdo`` on the falling edge, and the tester samples it on
+the rising edge. The resets and, in func and bist modes, ``scan_in`` and
+``scan_out`` have no clocked budget. They are bounded to 941.176 ps
+between pin and registers, with no hold check. ``test_mode`` and
+``scan_en`` are held constant by case analysis in each mode and have no
+budget.
+
+The engine's ports face registers in the top's spine and have budgets
+of their own (329 ps in and 470 ps out of the clk period, 7 ns and 10 ns
+in shift mode). The paths across the engine boundary meet setup and
+hold in the flat check of run 016 (project checks, section 8.3).
+
+7 Hit bus
+=========
+
+``hit_out`` is ``hit_in`` delayed by three clk cycles, with no handshake
+(specification, section 10, and interface specification, section 2).
+The bus crosses the block from north to south over the spine, and its
+three register stages stand at the north end, the middle and the south
+end. The stages have no reset and no enable, so they pass data whenever
+``clk`` runs, during a core reset and during BIST as well. After
+power-up ``hit_out`` is unknown until three edges have sampled a known
+``hit_in``. The stages are scanned, so in shift mode ``hit_out`` carries
+chain data. The budget is 420 ps at each end.
+
+8 Test access
+=============
+
+8.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions (IDCODE, MBIST, MBIST_STATUS and BYPASS), their codes and
+the IDCODE value are given in the specification, section 9.1. The TAP
+runs on ``tck`` in every mode.
+
+8.2 Scan
+--------
+
+Scan is full, apart from the TAP's flip-flops and the AXI reset
+synchronizer. Shift mode is ``test_mode`` 1 and ``scan_en`` 1, with
+``tck`` on every register and the reset synchronizers bypassed. The
+chains are listed below (project checks, section 3.3, run 016).
+
+================  ===============================  ===================
+Bits              Chains                           Flops a chain
+================  ===============================  ===================
+0 to 31           engine e on bits 4e to 4e+3      665
+32 to 35          top                              623, 623, 623, 621
+================  ===============================  ===================
+
+The 36 chains hold 23,770 flops. Each chain inverts from input to
+output (odd parity). Outside shift mode ``scan_in`` must be held static
+and ``scan_out`` carries no meaning. The scan check shifts every chain
+of the routed netlists with the resets released, but capture is not
+checked and no ATPG patterns exist (project checks, section 10).
+
+8.3 Memory BIST
+---------------
+
+Memory BIST runs March C- on the four macros of every engine at once, at
+core clock. It is started with the MBIST instruction of the TAP and read
+through MBIST_STATUS or the ``BIST`` register (specification, sections
+7.2, 9.1 and 9.2). A run takes 1,282 clk cycles, about 1.21 us at
+1.0625 GHz (project checks, section 5.3, engine of run 012). BIST
+overwrites the geometry and scattering tables, so software loads them
+afterwards.
+
+9 Power
+=======
+
+Power is the sign-off's, on the routed netlist with its extracted
+parasitics, at the typical corner and the signed-off period. The peak
+workload is the testbench's workload run (verification, section 2),
+three events of 1,024 tracks per stream over all sectors with the
+widest windows, taken at two tracks per cycle. At the top each engine
+counts with the power of its whole run. The figures are given below.
+
+======================================  ==========  =====
+Figure                                  Power (mW)  Run
+======================================  ==========  =====
+engine, total                           35.3        014
+engine, its four SRAM macros            30.7        014
+top, total                              292.8       016
+top, eight engines at 35.3 mW           282.4       016
+top, its own cells                      10.4        016
+======================================  ==========  =====
+
+The SRAM macros have typical views only. The sign-off configuration
+counts each macro with the power of its Liberty view at the peak
+workload, about 5.8 mW for a 1R1W bank and 3.0 mW for a 1RW table, and
+adds no macro power to it. Those figures already exceed the 4 mW and
+2.5 mW at full rate that the specification assumes (specification,
+section 12).
+
+Runs 014 and 016 were made before that setting. They added the
+specification's 4 mW and 2.5 mW to the Liberty power of each macro,
+13 mW an engine and 104 mW at the top. Their power figures, and the
+drop figures of section 10 that rest on them, are estimates on the high
+side.
+
+10 Static drop
+==============
+
+The requirement is a static drop of at most 3% of the supply at 1.25
+times peak power, which is 2.4% at peak power. It is shared as 1.9% for
+the top and 0.5% for the engine (specification, section 12). The drops
+of the two levels at peak power are given below.
+
+==========  =====  ================  ================  =====  =============================
+Level       Limit  VDD               VSS               Run    Fed at
+==========  =====  ================  ================  =====  =============================
+svx_top     1.9%   1.966% (13.8 mV)  2.080% (14.6 mV)  016    the 35 bumps (section 3.3)
+svx_engine  0.5%   0.240%            0.211%            014    162 points a rail, where the
+                                                              top's via stacks land on M6
+==========  =====  ================  ================  =====  =============================
+
+The top misses its share on both rails, with the worst drop at engine 3
+near (46.5, 314.1) um. The IR maps add the two levels, placing the
+engine's drop in each of the eight copies on top of the top's drop at
+that copy, and scale both to 1.25 times peak power. They read 2.757% on
+VDD and 2.864% on VSS, both inside engine 3, within the 3% of the
+requirement (project checks, section 9.3, runs 014 and 016). The maps
+are part of the hand-off.
+
+11 Hand-off views
+=================
+
+``make handoff`` writes the views of the routed top and engine into
+``build/handoff``, and the IR maps from the last whole sign-off runs,
+whatever their verdict. ``make signoff`` rebuilds both levels, runs the
+sign-off and the project checks, and ends with the hand-off. The files
+are listed below.
+
+=====================================  =========================================  ==================
+File                                   Contents                                   Corner or mode
+=====================================  =========================================  ==================
+``svx_top.gds``                        layout, engines merged in from their GDS   none
+``svx_top.lef``                        abstract, signal pins, M9 supply pins,     none
+                                       M1 to M9 obstructed
+``svx_top_slow.lib``                   timing model                               SS, 0.63 V, 100 C
+``svx_top_typical.lib``                timing model                               TT, 0.70 V, 25 C
+``svx_top_fast.lib``                   timing model                               FF, 0.77 V, 0 C
+``svx_top.func.sdc``                   resolved constraints                       func
+``svx_top.shift.sdc``                  resolved constraints                       shift
+``svx_top.bist.sdc``                   resolved constraints, equal to func        bist
+``svx_top.v``                          routed netlist, engines as instances       none
+``svx_top.spef``                       parasitics of the routed top               one RC set
+``svx_engine/``                        the same views of the engine (GDS, LEF,    as for the top
+                                       three Liberty views, netlist, SPEF)
+``ir_maps/``                           drop of both levels at 1.25 times peak     none
+                                       power, CSV and picture per rail, summary
+``SHA256SUMS``                         checksums of every other file              none
+=====================================  =========================================  ==================
+
+The SRAM macros are empty cells in both GDS files, because the kit has
+no layout for them. The Liberty views are written from the constraints
+without their port drivers and with zero input transition, so the chip
+times its own drivers and wires. The top's bist mode is its functional
+mode, which is why the two constraint files are equal. The parasitics
+come from the kit's extraction rules, one set for every corner. To time
+the block flat, the engine's SPEF is read once for each of the eight
+instances (project checks, section 8.1). The IR maps are missing when
+no whole sign-off run is present.
+
+12 Estimates
+============
+
+Some figures are estimates. The table gives each, with its reason.
+
+==============================  ================================================
+Figure                          Reason
+==============================  ================================================
+timing of paths through an      The SRAM views are typical only. Their delays
+SRAM, at every corner           carry a derate of 10% instead of the 5% of the
+                                standard cells, in the engine's views and so in
+                                the top's.
+power (section 9)               The SRAM power comes from typical-only views.
+                                Runs 014 and 016 added 4 mW and 2.5 mW a macro
+                                to it, so their figures are on the high side.
+                                Glitches are not counted, because the activity
+                                comes from a simulation without cell delays.
+static drop and IR maps         They rest on the power above. The top's result
+(section 10)                    gives one drop per engine, at the instance's
+                                centre, which the maps add over the whole
+                                engine.
+DRC                             The deck runs on a sample of 10 um windows, 36
+                                or a fifth of the die's windows, whichever is
+                                more. The engine's run checked 36 of 72 (run
+                                014) and missed the M4.W.3 markers that the
+                                top's run found inside the engines, on 173 of
+                                864 (run 016). Rules that the kit's stock
+                                blocks also break are not judged.
+LVS                             The kit has no LVS deck. The GDS's metal and
+                                vias are traced to the cells' pins, and no
+                                device is extracted.
+==============================  ================================================
+
+The sign-off does not judge current density, so the M8 and M9 straps
+have no electromigration figure.
