@@ -14,8 +14,10 @@ write_verilog $netlist
 # --------------------------------------------------------------------
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  # The database keeps the flow's cut resistances. The platform's RC
+  # script is not sourced here, because with no Liberty read its via
+  # values land in ohms instead of kilohms (run 021).
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
-  source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(CHECK_SPEF)
 }

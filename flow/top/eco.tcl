@@ -83,8 +83,8 @@ proc cell_places {} {
 }
 
 # Hold is repaired to 10 ps here. With 5 ps a clk to axi_clk path read
-# -0.8 ps at SS in the flat check, whose extraction gives hold about
-# 6 ps less than this stage's on that path.
+# -0.8 ps at SS in an early flat check, whose extraction had lost the
+# via resistance (run 021); the margin was kept.
 set hold_margin 10.0
 
 set changed 0
