@@ -87,6 +87,13 @@ proc cell_places {} {
 # via resistance (run 021); the margin was kept.
 set hold_margin 10.0
 
+# The repair reads the changed nets on incremental global routes, which
+# read setup about 11 ps better than their extracted detailed routes
+# (u_merger_a.head_q[52]: +1.8 ps repaired, -9.8 ps routed), so it aims
+# at a setup margin of 15 ps. A second round would need an extraction
+# ahead of the database's writing, which drops the router's patches.
+set setup_margin 15.0
+
 set changed 0
 if {$setup_before < 0 || $hold_before < $hold_margin || $slew_before > 0} {
   set before [cell_places]
@@ -95,7 +102,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $slew_before > 0} {
 
   repair_design
   repair_hold_ends $hold_margin
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
 
   set locked {}
   foreach inst [$block getInsts] {
