@@ -529,7 +529,8 @@ reads the entry and returns the half addressed. Configuration entries
 above 8 read 0 and ignore writes.
 
 Table access is allowed only while ``run`` is 0, ``idle`` is 1 and BIST
-is not running. BIST overwrites the geometry and scattering tables, so
+is not running. An access in progress holds off a BIST start, as section
+9.2 gives. BIST overwrites the geometry and scattering tables, so
 software loads them after BIST.
 
 8 Clocks, resets and modes
@@ -658,11 +659,48 @@ BYPASS        1111     1       every other code too
 
 Each engine runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) on its four macros at core clock, with all-zero and
-all-one words. The sequencer starts every engine at once. A start while
-``run`` is 1, while ``idle`` is 0 or while a table access is in progress
-is refused and sets ``bist_rejected``.
-While BIST runs the track readies are low. ``done`` rises per engine at
-the end, and ``fail`` with it if any read differed.
+all-one words. The sequencer starts every engine at once. While BIST
+runs the track readies are low. ``done`` rises per engine at the end,
+and ``fail`` with it if any read differed.
+
+The start from the TAP passes a two-stage synchronizer on clk. It
+arrives at the sequencer on the third rising edge of clk after the
+rising edge of tck that leaves Update-DR, or on the fourth when the
+synchronizer's first stage misses that edge. A start that arrives while
+``run`` is 1, while ``idle`` is 0, while BIST runs or while a table
+access is in progress is refused. A refused start sets
+``bist_rejected`` and has no other effect.
+
+A table access in this section is a read, or a write of the high half,
+that section 7.3 allows. A write of the low half only stages its data,
+and an entry above 8 of the configuration table answers at once, so
+neither holds off a start. The edges of an access are counted on clk
+from the rising edge H of ``axi_clk`` at which its address handshake
+completes (ARVALID with ARREADY, or AWVALID and WVALID with AWREADY and
+WREADY), which is also a rising edge of clk. The register file takes the
+access on edge H+2. The access is in progress on edges H+3 to H+8, and
+its response is valid from edge H+10.
+
+The table below gives the result of a start by the edge on which it
+arrives, where nothing else refuses it.
+
+==============  =========================================================
+Start arrives   Result
+==============  =========================================================
+before H+2      BIST runs. The access is taken while BIST runs and is
+                refused with SLVERR (section 7.3).
+H+2             BIST runs. The access completes with OKAY, but a read of
+                the geometry or scattering table returns undefined data
+                and a write to either is lost.
+H+3 to H+8      The start is refused and sets ``bist_rejected``. The
+                access completes with OKAY and reads or writes the
+                entry.
+after H+8       BIST runs. The access has already read or written the
+                entry, and completes with OKAY.
+==============  =========================================================
+
+Software cannot see the edge on which a start arrives, so it must not
+start BIST while it accesses the tables.
 
 9.3 Scan
 --------

@@ -34,7 +34,7 @@ Unit                          Function
 ``svx_tb_model_pkg``          bit-exact model of sections 3, 4.1 and 6 of the
                               specification
 ``svx_tb_generator_pkg``      table sets, random, module, grid and directed
-                              events
+                              events, tracks aimed at the range cases
 ``svx_tb_random_pkg``         the bench's own xorshift generator
 ============================  ===============================================
 
@@ -79,6 +79,11 @@ Besides the model, the bench checks the following at every edge:
   access in flight and held until taken;
 * TDO changes only at a falling edge of ``tck`` or at ``trst_n``.
 
+The model also sorts every window that is alone on its module in its
+event by the ends of its ranges before clipping. The cases are those of
+section 2.3, and every run prints the number of windows in each at its
+end.
+
 1.3 Table sets
 --------------
 
@@ -120,13 +125,16 @@ Run                             Time    Contents
 ``test=axi_reset``              72 us   AXI resets during a read and a write,
                                         release timing, AXI then core reset;
                                         reads and writes presented together
-``test=tap``                    77 us   IDCODE, BYPASS, paused scans, both TAP
+``test=tap``                    79 us   IDCODE, BYPASS, paused scans, both TAP
                                         resets, BIST through the TAP, BIST against
-                                        table accesses, TAP reset in traffic
+                                        table accesses and against an access
+                                        waiting for its macro, TAP reset in
+                                        traffic
 ``test=tables``                 197 us  register map, read-only and partial
                                         writes, unmapped addresses, full table
                                         read-back, staging, refusals, ``run``
-                                        cleared in traffic, tag mismatch
+                                        cleared in traffic, tag mismatch, range
+                                        ends on aimed tracks
 ``test=bist``                   83 us   refused start, refusals while BIST runs,
                                         two BIST runs with tables and traffic
                                         between them
@@ -137,8 +145,10 @@ Run                             Time    Contents
                                         BIST runs, two core resets in a row
 ==============================  ======  ===========================================
 
-The twelve runs take 32 s of simulation together in the sign-off run,
-against a limit of 40 s.
+The twelve runs take 30.5 s of simulation together in the last bench run
+of 2026-12-21, against a limit of 40 s. The bench run before it, on the
+same day, took 33.5 s for the same runs. The sign-off allows no more
+than twelve runs, so new cases extend the existing runs.
 
 2.1 Reads and writes together
 -----------------------------
@@ -160,12 +170,91 @@ alternate between reads and writes, and the start of the accesses moves
 by 2.3 ns per attempt. An access completed with OKAY must return the
 entry or take effect, and a refused access must return 0. Once an access
 is refused, no later one in the attempt may pass. If BIST ran, it must
-report every engine done and none failed, and some access must have
-been refused. If BIST was refused, ``bist_rejected`` must be set and the
-entry must hold the last write. The run shows 5 starts and 3
-refusals, so the design refuses some starts while a table access is in
-progress. The specification does not require the refusal, and the bench
-does not check for it.
+report every engine done and none failed, and some access must have been
+refused. If BIST was refused, ``bist_rejected`` must be set and the
+entry must hold the last write. These attempts do not know the edge on
+which each access is taken, so they cannot require the refusal. The
+bench run of 2026-12-21 shows 5 starts and 3 refusals.
+
+Four more attempts place the start inside the wait of one access for its
+macro, where the specification (section 9.2) requires the refusal. Each
+attempt begins with a core reset, which clears ``bist_rejected``, and
+loads a geometry entry of engine 6. The access, a read of the low half
+or a write of the high half in turn, is presented 6.5 or 7 clk periods
+before the tck edge that leaves Update-DR. The bench measures the
+distance from the clk edge H of the address handshake to the first clk
+edge S after that tck edge, and requires S from H+1 to H+3. The start
+then arrives on an edge from H+3 to H+6 whether or not the synchronizer
+misses its first edge. These edges lie within the wait, ahead of the two
+edges at which the answer is ready. Each attempt must end with the
+access completed with OKAY and the entry's data, BIST not running,
+``bist_rejected`` set, ``BIST`` at 0 and the entry read back as loaded
+or written.
+
+The table below gives the attempts of the bench run of 2026-12-21, and
+those of ``test=tap`` on a copy of the design with ``table_wait``
+removed from ``table_busy``.
+
+=======  ======  ========  =======  ===========  =============
+Attempt  Access  S         Result   S on copy    Result on
+                                                 copy
+=======  ======  ========  =======  ===========  =============
+0        read    H+3       refused  H+2          BIST started
+1        write   H+2       refused  H+3          BIST started
+2        read    H+2       refused  H+3          BIST started
+3        write   H+3       refused  H+3          BIST started
+=======  ======  ========  =======  ===========  =============
+
+The copy's run fails on every attempt.
+
+2.3 Range ends
+--------------
+
+``test=tables`` ends with events of one track each, aimed at the ends
+of the range arithmetic (specification, section 3.5) on its seeded style
+2 tables. With cot at 0 a track keeps z0 in every layer, and its phi
+moves by an amount that depends on the curvature and d0 alone. For each
+module, curvature (0, 5,000, -12,000 and 26,000) and d0 (0, 90 and 400)
+the generator solves the offsets from the module's lower edge that put
+an end of the strip or z range on 0, -1, 2047 or 2048 before clipping,
+and adds the module's first, middle and last positions. The model judges
+every candidate, and a track is kept when it reaches a case that no
+earlier track has reached. The scoreboard then compares the requests as
+for any other event.
+
+A window counts for a case only while it is alone on its module in the
+event, because a merge can hide one window's end behind another's. A
+case that no window reaches fails the run. The table below gives the
+windows counted in the bench run of 2026-12-21, where 13 tracks were
+aimed, beside those of ``test=workload``.
+
+===========================================  ===========  ============
+Case (ends before clipping)                  ``tables``   ``workload``
+===========================================  ===========  ============
+narrow window, no end clipped and both       1            0
+ranges 64 strips or less wide
+``strip_lo`` 0                               1            0
+``strip_lo`` -1                              1            0
+``strip_lo`` below -1                        600          199
+``strip_hi`` 2047                            1            0
+``strip_hi`` 2048                            1            0
+``strip_hi`` above 2048                      681          199
+``z_lo`` 0                                   1            0
+``z_lo`` -1                                  1            0
+``z_lo`` below -1                            229          199
+``z_hi`` 2047                                1            0
+``z_hi`` 2048                                1            0
+``z_hi`` above 2048                          223          199
+module 0 with a low end clipped              6            0
+module 127 with a high end clipped           2            0
+===========================================  ===========  ============
+
+Two copies of the bench show that the cases are needed and checked. On a
+copy whose model clips only values above 2048, so that 2048 wraps to 0
+in the request word, ``test=tables`` fails on the two aimed windows with
+an end at 2048 (``strip_hi`` in module 0 and ``z_hi`` in module 32 of
+engine 0), and on nothing else. On a copy that aims no tracks, the run
+fails with 9 of the 15 cases not reached.
 
 3 Model counterexamples
 =======================
@@ -207,7 +296,7 @@ P1     two tracks on one module four cycles apart, the second     pass
        and overlapping
 P2     trk0 one event ahead, the last track of event n and the    pass
        first of n+1 on one module of engine 5
-P3     the end strobe delayed by 0 to 15 cycles after the only   pass
+P3     the end strobe delayed by 0 to 15 cycles after the only    pass
        track of an event
 P4     grid events with tags 255 and 0 after the first BIST and   pass
        with 0 and 255 after the second, so both tags meet both
@@ -242,24 +331,27 @@ random runs, and ``LATENCY.over`` is never set.
 =========
 
 The sign-off draws 30 mutants over all modules and 20 more in control
-logic, and a mutant is caught when some run fails or hangs. The last
-run of the bench gives the results below.
+logic, and a mutant is caught when some run fails or hangs. The mutants
+run of 2026-12-21 gives the results below.
 
 =============  ======  ==========  =========  ========  =========
 Draw           Drawn   Caught      Proved     Survived  Required
                                    equal
 =============  ======  ==========  =========  ========  =========
-all modules    30      28 (93%)    3          2         85%
-control        20      18 (90%)    3          2         70%
+all modules    30      28 (93%)    2          2         85%
+control        20      19 (95%)    3          1         70%
 =============  ======  ==========  =========  ========  =========
 
-Three survivors of the previous bench are now caught. The touched bit
-of one module of engine 4 is caught by the grid events of
+Four survivors of earlier benches are now caught. The touched bit of
+one module of engine 4 is caught by the grid events of
 ``test=protocol``, which request all 128 modules of every engine in both
 banks. The BIST address restart of engine 7 is caught by the second
 BIST of ``test=bist``, which runs over the loaded tables. The AXI read
 turn is caught by the reads and writes presented together in
-``test=axi_reset``.
+``test=axi_reset``. The loss of ``table_wait`` from ``table_busy``
+(``svx_register_file.sv:79``) lets BIST start while a table access
+waits for its macro, and it is caught by ``test=tap``, whose four starts
+placed in that wait must be refused (section 2.2).
 
 The remaining survivors are listed below with the reason that no test
 of the ports catches them.
@@ -281,16 +373,6 @@ saturation of ``age_q`` at 255   track stays 255 cycles in the pipeline. The
 of engine 5's geometry macro     cycle. Its read data is registered where it
 stuck at 1                       is used, so only the macro's pins and power
                                  change.
-``svx_register_file.sv:79``,     With it, BIST can start while a table
-``table_wait`` lost from         access waits for its macro. In
-``table_busy``                   ``test=tap`` the design refuses 3 of 8
-                                 starts against table accesses and the
-                                 mutant 1, but every access still completes
-                                 with correct data and BIST passes. The
-                                 specification refuses a start only while
-                                 ``run`` is 1 or ``idle`` is 0, and ``idle``
-                                 does not cover a table access, so no check
-                                 can require the refusal.
 ===============================  ============================================
 
 6 Coverage
@@ -323,12 +405,17 @@ The bench has the following known weaknesses:
   largest value since the last clear. A single late track below the
   largest value, or a wrong value below 20, goes unseen.
 * The workload and the style 0 tables use full-width windows, so their
-  strips and z strips mostly clip to 0 and 2047 and barely test the
-  range arithmetic. The style 1 and 2 tables cover it with narrower
-  windows, on fewer tracks.
+  strips and z strips clip to 0 and 2047 and do not test the range
+  arithmetic (section 2.3). The aimed tracks of ``test=tables`` reach
+  both ends of both ranges, but each exact end and the narrow window
+  rest on one window, of one table set and one seed. Those tracks have
+  cot 0 and a d0 of 400 at most, so the helix's z terms and large
+  ``dterm`` values reach the range only through random tracks.
 * The directed cases rely on the style 1 constants to aim tracks at
   modules and boundaries. A change of those constants silently moves
-  the tracks, and only the request counts in the log show it.
+  the tracks, and only the request counts in the log show it. The
+  range tracks of section 2.3 are aimed through the model instead, and
+  a case they miss fails the run.
 * The bench checks the ordering of reads and writes through ``MARGIN``
   only. The age of a track and the merge pipeline registers are
   internal and are judged only through the requests.

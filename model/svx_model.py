@@ -489,3 +489,54 @@ class RoadExtender:
                 port.extend(pack_request(word) for word in words)
                 result.requests += sum(1 for word in words if not word.empty)
         return result
+
+
+# ====================================================================
+# Memory BIST start
+# ====================================================================
+
+# Edges are rising edges of clk. A table access is counted from the
+# axi_clk edge that completes its address handshake.
+ACCESS_TAKEN = 2
+ACCESS_ANSWERED = 8
+START_DELAY = 2
+
+ACCESS_NORMAL = "normal"
+ACCESS_REFUSED = "refused"
+ACCESS_UNDEFINED = "undefined"
+
+
+def start_arrival(first_edge: int, missed: bool = False) -> int:
+    # first_edge is the first clk edge after the tck edge that leaves
+    # Update-DR, which the synchronizer may miss
+    return first_edge + START_DELAY + int(missed)
+
+
+def access_in_progress(handshake: int, edge: int) -> bool:
+    return handshake + ACCESS_TAKEN < edge <= handshake + ACCESS_ANSWERED
+
+
+@dataclass(frozen=True)
+class BistStart:
+    started: bool
+    rejected: bool
+
+
+def bist_start(edge: int, run: bool, idle: bool, running: bool,
+               handshakes: Sequence[int] = ()) -> BistStart:
+    busy = any(access_in_progress(handshake, edge) for handshake in handshakes)
+    refused = run or not idle or running or busy
+    return BistStart(started=not refused, rejected=refused)
+
+
+def table_access(handshake: int, start_edge: Optional[int], table: int) -> str:
+    # An allowed access beside the one start near it, which nothing else
+    # refuses. BIST outlasts any access, so a start before the access is
+    # taken still runs when it is.
+    if start_edge is None or start_edge > handshake + ACCESS_TAKEN:
+        return ACCESS_NORMAL
+    if start_edge < handshake + ACCESS_TAKEN:
+        return ACCESS_REFUSED
+    if table == TABLE_CONFIG:
+        return ACCESS_NORMAL
+    return ACCESS_UNDEFINED

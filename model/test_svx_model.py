@@ -308,3 +308,41 @@ def test_tag_mismatch():
     result = RoadExtender(tables()).run([end(9)], [end(10)])
     assert result.tag_mismatch
     assert decoded(result.ports[1]) == [Request(last=1, empty=1, tag=9)]
+
+
+# ====================================================================
+# Memory BIST start
+# ====================================================================
+
+def test_start_arrival():
+    assert model.start_arrival(100) == 102
+    assert model.start_arrival(100, missed=True) == 103
+
+
+def test_bist_start_conditions():
+    assert model.bist_start(50, run=False, idle=True, running=False) == model.BistStart(True, False)
+    for run, idle, running in ((True, True, False), (False, False, False), (False, True, True)):
+        assert model.bist_start(50, run, idle, running) == model.BistStart(False, True)
+
+
+def test_bist_start_during_table_access():
+    # handshake at edge 40: taken at 42, answered by 48
+    for edge in range(43, 49):
+        assert model.bist_start(edge, False, True, False, [40]) == model.BistStart(False, True)
+    for edge in (41, 42, 49):
+        assert model.bist_start(edge, False, True, False, [40]).started
+
+    # a start whose synchronizer may or may not miss its first edge
+    for missed in (False, True):
+        edge = model.start_arrival(42, missed)
+        assert model.bist_start(edge, False, True, False, [40]).rejected
+
+
+def test_table_access_beside_a_start():
+    geometry, config = model.TABLE_GEOMETRY, model.TABLE_CONFIG
+    assert model.table_access(40, None, geometry) == model.ACCESS_NORMAL
+    assert model.table_access(40, 41, geometry) == model.ACCESS_REFUSED
+    assert model.table_access(40, 42, geometry) == model.ACCESS_UNDEFINED
+    assert model.table_access(40, 42, config) == model.ACCESS_NORMAL
+    for edge in (43, 48, 49):
+        assert model.table_access(40, edge, geometry) == model.ACCESS_NORMAL
