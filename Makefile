@@ -108,7 +108,7 @@ STA_THREADS  ?= 4
 
 .PHONY: project-checks check-vt-engine check-vt-top check-flat-timing check-ir-maps
 project-checks: check-scan-engine check-scan-top check-reset-rtl check-reset-engine \
-                check-bist-engine check-vt-engine check-vt-top check-skew-engine check-skew-top \
+                check-bist-engine check-bist-top check-vt-engine check-vt-top check-skew-engine check-skew-top \
                 check-flat-timing check-ir-maps
 
 # IR maps at 1.25 times peak power from the last whole sign-off runs

@@ -28,11 +28,19 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
+    parser.add_argument("--expect-lines", nargs=2, action="append", default=[], metavar=("COUNT", "TEXT"),
+                        help="fail unless exactly COUNT lines of the output contain TEXT")
     parser.add_argument("--name", default="run", help="name of the log in the work folder")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--simulator", required=True,
                         help="command with {filelist} and {top}, and {plusargs} where they go")
     arguments = parser.parse_args()
+
+    try:
+        expected = [(int(count), text) for count, text in arguments.expect_lines]
+    except ValueError:
+        print(f"FAIL: --expect-lines needs a whole number, not {arguments.expect_lines}")
+        return 1
 
     try:
         files = write_cell_models(arguments.work / "cells") + MACRO_MODELS
@@ -48,6 +56,10 @@ def main():
         print(f"FAIL: {error}")
         return 1
 
+    found = [(count, text, [line for line in output.splitlines() if text in line]) for count, text in expected]
+    for _, _, matches in found:
+        if matches:
+            print("\n".join(matches[:10]))
     lines = [line for line in output.splitlines() if line.startswith("check:") or VERDICT.match(line)]
     print("\n".join(lines[-40:]))
     verdicts = VERDICT.findall(output)
@@ -61,6 +73,10 @@ def main():
     if "FAIL" in verdicts:
         print("FAIL: the testbench reported a failure")
         return 1
+    for count, text, matches in found:
+        if len(matches) != count:
+            print(f"FAIL: {len(matches)} lines contain '{text}', expected {count}")
+            return 1
     print(f"PASS: {arguments.name}")
     return 0
 
