@@ -403,7 +403,7 @@ check-scan-top: check-top-database $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)
 # Reset and memory BIST
 # --------------------------------------------------------------------
 
-.PHONY: check-reset-rtl check-reset-engine check-bist-engine
+.PHONY: check-reset-rtl check-reset-engine check-bist-engine check-bist-top
 check-reset-rtl:
 	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_reset_tb.sv --top check_reset_tb --rtl \
 	  --name reset_top --work $(CHECKS_DIR)/reset --simulator "$(CHECK_RTL_SIMULATOR)"
@@ -424,6 +424,21 @@ check-bist-engine: $(CHECK_ENGINE_NETLIST)
 	  --top check_engine_tb --netlist $(CHECK_ENGINE_NETLIST) --plusarg +test=bist \
 	  --plusarg +stuck_mem=$(macro) --plusarg +stuck_bit=9 --plusarg +expect_fail \
 	  --name bist_stuck_$(macro) --work $(CHECKS_DIR)/bist --simulator "$(CHECK_GATE_SIMULATOR)" &&) true
+
+# The top starts BIST through its TAP. The stuck run names one macro of
+# one engine, and exactly one macro model must report the stuck bit.
+BIST_TOP_ENGINE := 5
+BIST_TOP_MACRO  := u_bank1
+
+check-bist-top: check-top-database $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_top_bist_tb.sv --top check_top_bist_tb \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_ENGINE_NETLIST) \
+	  --name bist_top --work $(CHECKS_DIR)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_top_bist_tb.sv --top check_top_bist_tb \
+	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_ENGINE_NETLIST) \
+	  --plusarg '+stuck_mem=g_engine[$(BIST_TOP_ENGINE)].u_engine.$(BIST_TOP_MACRO)' --plusarg +stuck_bit=9 \
+	  --plusarg +fail_engine=$(BIST_TOP_ENGINE) --expect-lines 1 'stuck at 0' \
+	  --name bist_top_stuck --work $(CHECKS_DIR)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
 
 # --------------------------------------------------------------------
 # Clock skew
