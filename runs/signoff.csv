@@ -2,18 +2,18 @@ name,figure,value
 svx_engine,bench_engines,8
 svx_engine,bench_latency_cycles,13
 svx_engine,bench_tracks_per_cycle,2
-svx_engine,cell_area_um2,2726.62
+svx_engine,cell_area_um2,2727.01
 svx_engine,core_area_um2,6631.86
 svx_engine,die_area_um2,6809.21
 svx_engine,excepted_endpoints,0
 svx_engine,exceptions,7
-svx_engine,hold_slack_ns,0.00818
+svx_engine,hold_slack_ns,0.007711
 svx_engine,period_ns,0.941176
-svx_engine,power_mw,35.296
-svx_engine,setup_slack_ns,0.02233
+svx_engine,power_mw,22.2921
+svx_engine,setup_slack_ns,0.025635
 svx_engine,synth_cells,17200
 svx_engine,timed_endpoints,17304
-svx_engine,wire_length_um,114349
+svx_engine,wire_length_um,114518
 svx_top,bench_engines,8
 svx_top,bench_latency_cycles,13
 svx_top,bench_tracks_per_cycle,2
