@@ -130,3 +130,43 @@ S5    Ready decided from the sector bits   Ready decided from all of phi0,      
       track must wait, so a word is lost.  thresholds in parallel with the
                                            engine lookup.
 ====  ===================================  ===================================  =========================
+
+4 Reading of the implementation
+===============================
+
+A reading of the routed design and its records against the requirements
+raised the points below. Each was settled by a test, a run or a record,
+and none needed a change of the RTL. L5 was found by a probe of the
+testbench work on L2 and stays open.
+
+====  ===================================  ===================================  =========================
+No.   Point                                Outcome                              Test or run
+====  ===================================  ===================================  =========================
+L1    The top's setup repair was said to   The buffers come at placement        run 020
+      add about 7,500 buffers at the       (9,046 of 12,484) and follow net
+      global route, almost as many as the  length: the hit bus across the die,
+      top's 9,497 synthesized cells.       the track words and table write bus
+                                           to all eight engines, the test
+                                           ports. Two placement trials moved
+                                           the count by under 0.2%.
+L2    The specification did not say        Section 9.2 of the specification     bench ``test=tap``;
+      whether a BIST start is refused      refuses it and gives the start's     reference model tests;
+      while a table access waits for its   arrival edge. The bench starts BIST  mutant of ``table_wait``
+      macro, and a mutant that drops the   four times inside that wait and      caught
+      wait survived.                       requires the refusal.
+L3    The workload's full-width windows    Tracks solved from the reference     bench ``test=tables``
+      barely exercised the range           model put strip and z ranges on
+      arithmetic.                          their ends, narrow windows and
+                                           windows clipped at modules 0 and
+                                           127; 15 cases must each be hit.
+L4    The top pads hold to 10 ps because   The checks' extraction had lost the  run 021
+      two extractions differed by about 6  via resistance: its session read no
+      ps on a clk to axi_clk path.         Liberty, so the platform's via
+                                           values landed in ohms. The script
+                                           now keeps the database's values.
+L5    A BIST start that arrives on the     Open. The RTL is frozen, and the     specification, section
+      second clk edge after a table        specification tells software not to  9.2
+      access is taken (H+2) lets the       start BIST during a table access.
+      access complete with OKAY but read
+      data 0 or lose a write.
+====  ===================================  ===================================  =========================
