@@ -29,6 +29,7 @@ Target                   Check                                       Script
 ``check-reset-rtl``      control outputs after reset, RTL top        ``check_simulation.py``
 ``check-reset-engine``   control outputs after reset, engine         ``check_simulation.py``
 ``check-bist-engine``    memory BIST, clean and with stuck bits      ``check_simulation.py``
+``check-bist-top``       memory BIST through the top's TAP           ``check_simulation.py``
 ``check-vt-engine``      SLVT share of the engine                    ``check_vt_share.py``
 ``check-vt-top``         SLVT share of the top                       ``check_vt_share.py``
 ``check-skew-engine``    engine clock tree at SS and FF              ``check_clock_skew.tcl``
@@ -194,25 +195,107 @@ pulsed for one cycle and ``bist_done`` is awaited for up to 4,000
 cycles. The run is repeated with data bit 9 of each macro in turn stuck
 at 0 (``+stuck_mem`` and ``+stuck_bit`` of the macro models).
 
+The top's netlist is simulated with eight copies of the engine's final
+netlist, so all 32 macros run with their models. The resets and clocks
+are those of section 4.1, and every input other than the TAP stays at
+rest. After the resets the testbench loads MBIST into the instruction
+register, shifts a 1 through Update-DR and loads MBIST_STATUS. Once the
+last engine has raised ``bist_done`` it scans the 18 bits of
+MBIST_STATUS until ``running`` reads 0, at most eight times. The cycles
+are counted on clk from the rising edge of tck that leaves Update-DR to
+the edge on which the last engine's ``bist_done`` is 1, and the count
+stops at 4,000. The testbench reads those pins in the netlist by their
+hierarchical names for the count and the time-out only. The verdict
+comes from the TAP.
+
+The top run is repeated with data bit 9 of ``u_bank1`` in engine 5
+stuck at 0. The models look for ``+stuck_mem`` anywhere in their
+instance path, which reads ``g_engine[5].u_engine.u_bank1.u_macro`` in
+the netlists, so ``+stuck_mem=g_engine[5].u_engine.u_bank1`` selects
+that one macro of the 32. The testbench takes the engine whose fail bit
+is expected from ``+fail_engine``. The script's ``--expect-lines``
+option requires exactly one ``stuck at 0`` line from the models, so a
+name that matches several macros fails.
+
+The top runs start BIST once, from reset. Refused starts and a TAP
+reset while BIST runs are not tried here and are left to the RTL
+testbench.
+
 5.2 Pass condition
 ------------------
 
-The clean run must end with ``bist_done`` 1 and ``bist_fail`` 0. Each
-run with a stuck bit must end with ``bist_done`` 1 and ``bist_fail`` 1.
+The runs must end as given below. A time-out, a missing netlist or an
+instruction register that does not capture 0101 fails the check.
+
+==========  ===============================  ===================================
+Run         Engine netlist                   Top netlist, MBIST_STATUS
+==========  ===============================  ===================================
+clean       ``bist_done`` 1, ``bist_fail``   running 0, done 0xFF, fail 0x00,
+            0                                rejected 0
+stuck bit   ``bist_done`` 1, ``bist_fail``   running 0, done 0xFF, fail set for
+            1                                the stuck engine alone (0x20 for
+                                             engine 5), rejected 0
+==========  ===============================  ===================================
 
 5.3 Result
 ----------
 
-Every run passes. BIST ends after 1,282 cycles, which is the 1,280
-accesses of March C- on 128 words and two cycles of start and finish.
+Every engine run passes. BIST ends after 1,282 cycles, which is the
+1,280 accesses of March C- on 128 words and two cycles of start and
+finish.
 
-5.4 Bad input
--------------
+The top runs were taken on the netlists of run 016, the top's netlist
+written from its final database and the engine's final netlist. Their
+results are given below, with the wall time of each script run.
 
-A run with bit 63 of ``u_bank1`` stuck, judged as a clean run, failed::
+==========  =======  =======  ========  ======  ========  ======
+Run         done     fail     rejected  Cycles  Run time  Result
+==========  =======  =======  ========  ======  ========  ======
+clean       0xFF     0x00     0         1,286   3.2 s     pass
+stuck bit   0xFF     0x20     0         1,286   2.8 s     pass
+==========  =======  =======  ========  ======  ========  ======
+
+The runs printed::
+
+    check: bist done ff fail 00 rejected 0 running 0 after 1286 cycles, fail expected 00
+    check_top_bist_tb.dut.g_engine[5].u_engine.u_bank1.u_macro: data bit 9 stuck at 0
+    check: bist done ff fail 20 rejected 0 running 0 after 1286 cycles, fail expected 20
+
+The 1,286 cycles are the engine's 1,282 and four edges of the start,
+three through the synchronizer of section 9.2 of the specification and
+one through the sequencer's ``bist_start`` register.
+
+5.4 Bad inputs
+--------------
+
+An engine run with bit 63 of ``u_bank1`` stuck, judged as a clean run,
+failed::
 
     check: bist done 1 fail 1 after 1282 cycles, fail expected 0
     CHECK FAIL bist
+
+At the top, the stuck run of engine 5 judged as a clean run (without
+``+fail_engine``) failed::
+
+    check_top_bist_tb.dut.g_engine[5].u_engine.u_bank1.u_macro: data bit 9 stuck at 0
+    check: bist done ff fail 20 rejected 0 running 0 after 1286 cycles, fail expected 00
+    CHECK FAIL bist_top
+    FAIL: the testbench reported a failure
+
+A copy of the top netlist with the ``bist_start`` pin of engine 3 tied
+to 0 ran into the time-out::
+
+    check: bist done f7 fail 00 rejected 0 running 1 after 4000 cycles, fail expected 00
+    check: time-out, engines done 11110111 after 4000 cycles
+    CHECK FAIL bist_top
+
+With ``+stuck_mem=g_engine[5].``, which matches all four macros of
+engine 5, the testbench passed and the script failed::
+
+    FAIL: 4 lines contain 'stuck at 0', expected 1
+
+A missing engine netlist stopped the rule before the simulation, with
+``No rule to make target``.
 
 6 Threshold flavours
 ====================
@@ -452,3 +535,146 @@ The checks leave the following points open.
 * The gate-level runs have no timing, so they show function and
   connection only.
 * The flat check does not judge port paths (section 8.1).
+
+11 LVS shorts
+=============
+
+11.1 Order of work
+------------------
+
+The sign-off's lvs check traces the metal and vias of the merged GDS to
+every pin and names each short in the ``shorts`` item of the run's
+``report.json`` by the nets it joins (``1 shorts: VDD to VSS``). It
+writes no other listing and gives no place. The top's M7 columns land on
+the engines' M6 straps over every engine, so a VDD-VSS short is the
+likeliest failure of the top.
+
+Shorts are worked by class: power to ground first, then power to power
+(or ground to ground), then supply to signal, and signal to signal last
+(PnR Interview Handbook, "How do you debug an LVS short?", section
+Technical Explanation). Each short is placed at the layer and the cell
+where the path crosses from one net to the other, and that place is
+confirmed in the routed database before anything is changed. At a
+partition boundary both the engine's pins and the top's wiring are
+looked at ("What is LVS? Finding and fixing connection mismatches
+between layout and schematic", section Follow the cause from the
+report). The fix is made in the database, and the GDS is streamed again
+from it, because the decks first hold the GDS to the database.
+
+11.2 Triage script
+------------------
+
+``scripts/lvs_short_triage.py`` takes the shorts from a run's report
+(``--report``, the run folder or its ``report.json``) or from
+``--short NET NET``, with the routed DEF, the engine's LEF (``--lef``)
+and the merged GDS. From the DEF it builds every shape of each named net:
+special and regular wiring, vias, the top's ports and the pins of the
+instances on the net, so that an engine's straps come from its LEF pins
+at its place and orientation. Shapes of two nets that overlap or abut on
+one layer form a crossing. A crossing counts only where the GDS holds
+metal of that layer from the cells of both shapes, and one that is in
+the database alone is counted apart, since it shows a GDS older than the
+database. The script is a debugging aid and makes no verdict of its
+own. It prints the following for each short, in class
+order.
+
+================  ==========================================================
+Line              Content
+================  ==========================================================
+``short N``       nets as the report names them, and the class
+crossing          net of the offending shape, net it lands on, layer, centre
+                  and box in um
+``offending``     shape lying most within the crossing, its owner (the top
+                  or an engine instance) and its line in the DEF
+``lands on``      shape of the other net and its owner
+``GDS``           cells of the merged GDS with metal of that layer there
+``picture``       PNG of the spot, with ``--pictures FOLDER``
+================  ==========================================================
+
+The exit status is as follows.
+
+======  ===============================================================
+Status  Meaning
+======  ===============================================================
+0       every named short located
+1       a short not located (no crossing in both the database and the
+        GDS, or a name that is no net)
+2       an input that cannot be read, or no short to locate
+======  ===============================================================
+
+A short of more than two nets counts as located once its crossings join
+all of them. Metal inside an engine that is no pin of it is not in the
+top's DEF, so a short inside an engine is reported as not located and
+belongs to the engine's own sign-off. A short drawn in the GDS alone is
+not located either, and the report's note ``the database has no metal
+at ...`` is printed with it.
+
+11.3 Planted short
+------------------
+
+``scripts/plant_short.py`` adds one via ``via6_7_544_544_7_2_340_80``
+(the via that the top's grid places from M7 to an engine's M6 strap) to
+VSS, at the lowest crossing of a VSS column with a VDD strap. The
+crossing is chosen from the vias already in the DEF, and
+``scripts/top_gds.py`` then streams the GDS again. Two faults in
+``signoff/svx_top.toml`` plant it: ``engine_strap_short`` must fail
+``lvs:shorts``, and ``engine_strap_short_triage`` runs the triage on the
+planted copy and must print the place. On a copy of the routed top of
+run 016 the step printed::
+
+    plant_short: VSS via6_7_544_544_7_2_340_80 at (80.416, 8.388) um on a VDD strap of g_engine[0].u_engine
+
+The lvs check of that copy (``--only lvs``) compares with the unchanged
+layout as follows.
+
+===============  ================  ============================
+Item             Run 016           Run 016 with the planted via
+===============  ================  ============================
+``shorts``       ``0 shorts``      ``1 shorts: VDD to VSS``
+``gds/wires``    pass              pass
+``opens``        pass              pass
+lvs              PASS, 345 s       FAIL, 288 s
+===============  ================  ============================
+
+The triage, started from that run's report, printed::
+
+    short 1: VDD to VSS (power to ground)
+      VSS to VDD on M6 at (80.416, 8.388) um, box (80.144 8.116 80.688 8.660)
+        offending: VSS via via6_7_544_544_7_2_340_80 of the top, 6_final.def line 179447
+        lands on:  VDD pin VDD of g_engine[0].u_engine (svx_engine)
+        GDS M6 here: g_engine[0].u_engine (svx_engine), top (VIA_via6_7_544_544_7_2_340_80)
+    1 of 1 shorts located
+
+Its picture of the spot is ``doc/images/lvs_short_planted.png`` (run 016
+with the planted via). VDD is drawn red and VSS blue, M5 to M7 are
+shown with M6 in wider outlines, and the crossing is framed in yellow. The triage took 21 s. On the unchanged
+layout of run 016 the same nets gave ``not located`` and exit status 1.
+
+A run of ``--only faults`` on a copy of the project with the layout of
+run 016 caught both faults in 707 s::
+
+    engine_strap_short         caught by lvs:shorts: 1 shorts: VDD to VSS
+    engine_strap_short_triage  the command exited with 1 and printed 'VSS to VDD on M6 at (80.416, 8.388) um'
+
+Of that time the lvs of the planted copy took 297 s and the clean lvs
+351 s, so ``engine_strap_short`` is planted only at a release. Without
+it, the faults check took 106 s. The place in ``says`` follows from the
+engines' places and the grid, and must be taken again from the plant
+step's output when either moves.
+
+11.4 Bad inputs
+---------------
+
+The script's tests (``make test-scripts``) build a block with a VSS
+strap and a top with two VDD columns in the test, plant a VDD via on the
+strap and locate it at (3.000, 6.000) um on M6. Without the via the
+script printed ``not located`` and exited with 1, and a GDS file that is
+not a stream stopped it with status 2::
+
+    lvs_short_triage: bad.gds: Stream has unknown format: bad.gds in Layout.read
+
+Only the power-to-ground case was planted. Crossings of signal nets are
+built from the same wiring, vias and cell pins. On run 016 no crossing
+was found between 400 sampled signal nets and either supply, nor within
+200 pairs of those nets, but no short of a signal net has been planted
+and located yet.

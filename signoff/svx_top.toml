@@ -216,3 +216,28 @@ reason = "BIST start and status between tck and clk, each bit on its own two sta
 scheme = "other"
 from   = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP's own flip-flops asynchronously from TRST, and its release is bounded against tck by the constraints"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# One VSS via from an M7 column onto a VDD strap of g_engine[0], planted
+# in the routed DEF, which is then streamed again so that the GDS and
+# the database agree. The plant step prints the spot. The lvs of the
+# copy is a release item, since it took 6 minutes (56 s of build, 297 s
+# of lvs), and a run with --only faults adds 351 s for the clean lvs.
+[[fault]]
+name    = "engine_strap_short"
+release = true
+build   = "python3 scripts/plant_short.py build/pd/svx_top/6_final.def && python3 scripts/top_gds.py --allow-empty 'fake.*' --block build/pd/svx_engine/routed/svx_engine.lef build/pd/svx_engine/6_final.gds build/pd/svx_top/6_final.def build/pd/svx_top/6_final.gds"
+fails   = "lvs:shorts"
+needs   = ["build/pd/svx_top/6_final.def", "build/pd/svx_engine/6_final.gds"]
+
+# The same via for the triage, which took 106 s. The triage exits 0
+# once it has placed the short, so its exit status is inverted here.
+[[fault]]
+name    = "engine_strap_short_triage"
+build   = "python3 scripts/plant_short.py build/pd/svx_top/6_final.def && python3 scripts/top_gds.py --allow-empty 'fake.*' --block build/pd/svx_engine/routed/svx_engine.lef build/pd/svx_engine/6_final.gds build/pd/svx_top/6_final.def build/pd/svx_top/6_final.gds"
+command = "! python3 scripts/lvs_short_triage.py --def build/pd/svx_top/6_final.def --gds build/pd/svx_top/6_final.gds --lef build/pd/svx_engine/routed/svx_engine.lef --short VDD VSS"
+says    = "VSS to VDD on M6 at (80.416, 8.388) um"
+needs   = ["build/pd/svx_top/6_final.def", "build/pd/svx_engine/6_final.gds"]
