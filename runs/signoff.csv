@@ -17,17 +17,17 @@ svx_engine,wire_length_um,114518
 svx_top,bench_engines,8
 svx_top,bench_latency_cycles,13
 svx_top,bench_tracks_per_cycle,2
-svx_top,cell_area_um2,2728.63
+svx_top,cell_area_um2,2844.84
 svx_top,core_area_um2,83223.4
 svx_top,die_area_um2,83862.6
 svx_top,excepted_endpoints,772
 svx_top,exceptions,14
-svx_top,hold_slack_ns,0.00726
+svx_top,hold_slack_ns,0.00586
 svx_top,max_delays_ns,0.941176
 svx_top,period_ns,0.941176
-svx_top,power_mw,292.767
-svx_top,setup_slack_ns,0.007944
+svx_top,power_mw,188.981
+svx_top,setup_slack_ns,0.024644
 svx_top,synth_cells,9497
 svx_top,timed_endpoints,23559
 svx_top,tracks_per_engine_cycle,0.25
-svx_top,wire_length_um,449664
+svx_top,wire_length_um,453533
