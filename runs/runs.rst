@@ -47,12 +47,21 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 016  top     global      +20.1     0        +5.1     0                n/a  83,864 um2, 2,712 um2
 016  top     routed      +34.3     0        -5.6     0                0    83,864 um2, 2,712 um2
 016  top     repaired    +8.8      0        +10.0    0                0    83,864 um2
+017  engine  routed      +20.5     0        +6.6     0                0    6,809 um2, 2,727 um2
+018  top     placement   +39.6     0        -5.9     7 edges          n/a  83,863 um2, 2,548 um2
+018  top     clock tree  +16.7     0        +4.8     n/a              n/a  83,863 um2, 2,710 um2
+018  top     global      +9.5      0        +5.4     0                n/a  83,863 um2, 2,953 um2
+018  top     routed      -19.2     -19.2    +1.7     0                0    83,863 um2, 2,953 um2
+018  top     repaired    +4.5      0        +9.3     0                0    83,863 um2, 2,978 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
-Run 013's row is its layout with hold repair on the missed ends only.
-Run 016's rows are the layout that the make targets give today, with
-the top's grid of that run and the repair stage on the routed database
-(row repaired), and run 012's row is the engine that they give. Run 014
+Runs 017 and 018 are the layouts that the make targets give today:
+the engine with its grid's vias and its routes from M2 (run 017), and
+the top built on it with the repair stage aimed at 15 ps (run 018).
+Runs 020 and 021 read the layout of run 016 and have no rows. Run 013's
+row is its layout with hold repair on the missed ends only.
+Run 016's rows are that run's layout, with the repair stage on the
+routed database (row repaired), on the engine of run 012. Run 014
 is the same flow with the M9 straps of that run. Run 003
 gives its best variant. Run 007 replaces the placement of run 004 with
 one built from the routed engine, and its routed row leaves out three
