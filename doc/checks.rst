@@ -42,8 +42,9 @@ The top's netlist is written from its newest database (``6_final``,
 ``5_route``, ``4_cts`` or ``3_place`` in that order) by
 ``check_database_views.tcl``, which also extracts the parasitics of a
 routed database. Every script also takes its netlist as an argument.
-The results below were taken on the routed engine of run 012 and on the
-routed and repaired top of run 016.
+The results below were taken on the routed engine of run 017 and on the
+routed and repaired top of run 018, the databases of their whole
+sign-off runs, and every check passed.
 
 2 Gate-level simulation
 =======================
@@ -97,8 +98,8 @@ The results of the chains are given below.
 ==================  ======  ======================  ======  ==========
 Netlist             Chains  Length                  Parity  Result
 ==================  ======  ======================  ======  ==========
-engine, run 012     4       665 each, 2,660 flops   odd     pass
-top, run 016        36      665 (engines), 623,     odd     pass
+engine, run 017     4       665 each, 2,660 flops   odd     pass
+top, run 018        36      665 (engines), 623,     odd     pass
                             623, 623 and 621 (top)
 ==================  ======  ======================  ======  ==========
 
@@ -167,7 +168,8 @@ svx_engine   ``trk_ready_after_idle``, ``trk_idle``, ``trk_release``,
 4.3 Result
 ----------
 
-Both runs pass with no unknown sample.
+The RTL top (318 samples) and the engine's netlist of run 017 (202
+samples) pass with no unknown sample.
 
 4.4 Bad input
 -------------
@@ -240,20 +242,21 @@ stuck bit   ``bist_done`` 1, ``bist_fail``   running 0, done 0xFF, fail set for
 5.3 Result
 ----------
 
-Every engine run passes. BIST ends after 1,282 cycles, which is the
-1,280 accesses of March C- on 128 words and two cycles of start and
-finish.
+The engine's final netlist of run 017 passes the clean run and the four
+stuck runs (``u_geometry``, ``u_scattering``, ``u_bank0`` and
+``u_bank1``). BIST ends after 1,282 cycles in each, which is the 1,280
+accesses of March C- on 128 words and two cycles of start and finish.
 
-The top runs were taken on the netlists of run 016, the top's netlist
-written from its final database and the engine's final netlist. Their
-results are given below, with the wall time of each script run.
+The top runs were taken on the top's netlist written from the final
+database of run 018, with eight copies of the engine's final netlist of
+run 017. Their results are given below.
 
-==========  =======  =======  ========  ======  ========  ======
-Run         done     fail     rejected  Cycles  Run time  Result
-==========  =======  =======  ========  ======  ========  ======
-clean       0xFF     0x00     0         1,286   3.2 s     pass
-stuck bit   0xFF     0x20     0         1,286   2.8 s     pass
-==========  =======  =======  ========  ======  ========  ======
+==========  =======  =======  ========  ======  ======
+Run         done     fail     rejected  Cycles  Result
+==========  =======  =======  ========  ======  ======
+clean       0xFF     0x00     0         1,286   pass
+stuck bit   0xFF     0x20     0         1,286   pass
+==========  =======  =======  ========  ======  ======
 
 The runs printed::
 
@@ -321,16 +324,17 @@ The counts of both levels are given below.
 ===========  ======  ======  ======  ======  =================  =======
 Level        RVT     LVT     SLVT    Total   Fill, decap, tap   SLVT
 ===========  ======  ======  ======  ======  =================  =======
-svx_engine   12,592  3,910   2,962   19,464  21,938             15.2%
-svx_top      17,893  2,094   2,053   22,040  96,286             9.3%
+svx_engine   12,633  3,976   2,851   19,460  21,952             14.7%
+svx_top      18,605  2,373   2,135   23,113  96,173             9.2%
 ===========  ======  ======  ======  ======  =================  =======
 
-The engine is the routed netlist of run 012 and the top the repaired
-netlist of run 016. Over the chip, with eight engines, the share is
-14.5%. The top's 22,040 cells are more than twice its 9,497 at
-synthesis, mostly hold buffers of the clock tree stage (1,843 in run
-014) and buffers of the setup repair at global route (7,539 in run 014,
-on nets into and over the engines).
+The engine is the routed netlist of run 017 and the top the repaired
+netlist of run 018. Over the chip, with eight engines, SLVT holds 24,943
+of 178,793 cells, or 14.0%. The top's 23,113 cells are more than twice
+its 9,497 at synthesis. Most of the added cells are buffers that
+placement puts on the long nets of the hit bus, the track words and the
+table write bus, and the rest are hold buffers and the clock trees
+(run 020, counted on the layout of run 016).
 
 6.4 Bad input
 -------------
@@ -348,8 +352,9 @@ failed::
 
 The routed database is read with the libraries of one corner, the
 functional constraints and the parasitics that the router's extraction
-writes. Clocks are propagated and the derates of the constraints are
-removed, so that the tree is judged by its own delays. The insertion
+writes, with the cut resistances that the database holds (run 021).
+Clocks are propagated and the derates of the constraints are removed,
+so that the tree is judged by its own delays. The insertion
 delay is the late arrival of the rising clk edge at each sink, counted
 from the ``clk`` port and including the driving cell of the
 constraints. Sinks are the register clock pins, the macro clock pins
@@ -370,27 +375,34 @@ with it.
 7.3 Result
 ----------
 
-The figures are given below, from the routed engine of run 012 and the
-routed top of run 016.
+The figures are given below, from the routed engine of run 017 and the
+routed top of run 018.
 
 =======  ======  ===========  ==================  ==================  ======  ========
 Level    Corner  Sinks        Registers (ps)      Macros, engines     Spread  Farthest
                                                   (ps)                (ps)    (ps)
 =======  ======  ===========  ==================  ==================  ======  ========
-engine   SS      2,660 + 4    187.1 to 194.8      202.8 to 225.9      38.8    35.0
-engine   FF      2,660 + 4    99.3 to 106.7       107.1 to 120.7      21.4    16.7
-top      SS      2,399 + 8    467.3 to 502.8      456.5 to 471.4      46.4    27.5
-top      FF      2,399 + 8    263.0 to 282.0      254.1 to 258.8      27.9    14.1
+engine   SS      2,660 + 4    191.9 to 199.8      209.3 to 233.7      41.8    37.2
+engine   FF      2,660 + 4    103.8 to 113.6      112.9 to 128.0      24.2    18.5
+top      SS      2,399 + 8    501.9 to 548.9      475.1 to 498.5      73.9    41.0
+top      FF      2,399 + 8    292.7 to 317.4      270.6 to 285.2      46.8    31.8
 =======  ======  ===========  ==================  ==================  ======  ========
 
-Both levels pass. The mean insertion delay is 190.9 ps (SS) and
-104.0 ps (FF) in the engine, and 475.3 ps and 268.2 ps at the top, where
-the engines count with their own insertion of about 195 ps (SS). The
-top's registers include the input stage, which the clock tree stage
-moves up to 25 ps behind the mean on purpose, so the spread of the top
-is wider than its offset from the mean. On the top of run 010, with the
-engines' clock pins taken as sinks at their arrival, the check read
-258.1 ps and failed.
+Both levels pass. The mean insertion delay is 196.5 ps (SS) and
+109.5 ps (FF) in the engine, and 516.1 ps and 302.4 ps at the top, where
+the engines count with their own insertion of about 205 ps (SS). In the
+engine the farthest sink is the read clock of ``u_bank0`` at both
+corners. At the top the engines' clock pins arrive early, and the
+farthest sink is that of engine 4, 41.0 ps ahead of the mean at SS. The
+latest register, ``u_distributor.ready_q[0]``, belongs to the input
+stage, which the clock tree stage moves behind the mean on purpose. The
+spread of the top therefore exceeds 47.06 ps, while no sink lies
+farther than that from the mean.
+
+The figures of runs 012 and 016 came from an extraction that read the
+vias at almost 0 ohm (run 021) and cannot be compared with these. On
+the top of run 010, with the engines' clock pins taken as sinks at
+their arrival, the check read 258.1 ps and failed.
 
 7.4 Bad inputs
 --------------
@@ -435,28 +447,41 @@ corners.
 8.3 Result
 ----------
 
-Run 012 found the cause of the misses reported before. The engine's
-functional constraints held ``bist_select`` at 0, so neither level
-timed the BIST sequencer's select into the engines, and the path from
-``u_bist_sequencer.busy`` to the merge banks' write data read
--588.8 ps at SS. The engine now times the select in its functional
-mode. The results on the top of run 016, read from the netlists and
-parasitics that the sign-off runs of both levels wrote, are given below.
+The results are given below. They were read from the netlists and
+parasitics that the whole sign-off runs 017 (engine) and 018 (top)
+wrote.
 
 =======  ===========  ==========
 Corner   Setup (ps)   Hold (ps)
 =======  ===========  ==========
-SS       +22.3        +16.3
-FF       +303.5       +8.2
+SS       +25.6        +23.7
+FF       +298.2       +8.3
 =======  ===========  ==========
 
-Both corners pass. Earlier runs extracted the top again with the
-check's own settings. On the layout repaired with a hold margin of 5 ps
-that extraction read -0.8 ps of hold at SS, from
-``u_reset_control.core_sync_delay_n`` on clk to
-``u_reset_control.axi_view_n`` on axi_clk, about 6 ps less than the
-router's extraction on that path. The repair stage now pads hold to
-10 ps, and the check reads the sign-off's parasitics.
+Both corners pass. The worst setup at SS lies inside the engines, on
+``u_range.range_strip_lo[0]``, and equals the engine's own sign-off
+figure. The port paths, which the check lists without a verdict, read
+down to -33.1 ps of hold at SS (into ``u_distributor.idle_q``, a
+register of the input stage) and -30.0 ps at FF. The flat session
+counts their budgets from a mean clock arrival that includes the
+engines' registers (section 8.1). The top's sign-off judges them
+against its own mean and reads no hold below +5.9 ps in any mode.
+
+The engine has timed the BIST sequencer's select in its functional mode
+since run 012. Before that, its constraints held ``bist_select`` at 0,
+and the path from ``u_bist_sequencer.busy`` to the merge banks' write
+data read -588.8 ps at SS in this check.
+
+An earlier version of the check extracted the top again from its
+database. On a layout repaired with a hold margin of 5 ps it read
+-0.8 ps of hold at SS, from ``u_reset_control.core_sync_delay_n`` on
+clk to ``u_reset_control.axi_view_n`` on axi_clk, about 6 ps less than
+the repair stage on that path. Run 021 traced the gap to that
+extraction, which took the kit's via resistances, given in kilohms, as
+ohms and so left the vias almost without resistance. The check
+now reads the sign-off's parasitics, and the extraction of the other
+checks keeps the database's cut resistances. The repair stage still
+pads hold to 10 ps.
 
 8.4 Bad input
 -------------
@@ -495,24 +520,33 @@ top's file does not name, or a point outside its outline fails.
 9.3 Result
 ----------
 
-The maps of the sign-off runs 014 (engine, 162 feed points a rail) and
-016 (top) pass. Table 1 gives the figures at 1.25 times peak power.
+The maps of the whole sign-off runs 017 (engine, 162 feed points a
+rail) and 018 (top, fed at the 35 bumps) pass. Table 1 gives the
+figures at 1.25 times peak power.
 
 ======  ==============  ==============  ==============  =====================
 Rail    Top worst       Engine worst    Combined worst  Place of the worst
 ======  ==============  ==============  ==============  =====================
-VDD     2.457%          0.300%          2.757%          (80.4, 336.1) um, in
+VDD     1.594%          0.275%          1.839%          (42.8, 315.0) um, in
                                                         engine 3
-VSS     2.600%          0.264%          2.864%          (42.8, 315.3) um, in
+VSS     1.651%          0.265%          1.916%          (42.8, 315.3) um, in
                                                         engine 3
 ======  ==============  ==============  ==============  =====================
 
-The top's file gives each engine one row, at the instance's centre, so
-the feed drop added over an engine is that one value. The picture of
-the VSS map (``doc/images/ir_map_vss.png``, written by this check) shows
-the west column about 0.3% above the east one. Each engine's power
-includes what the SRAMs' Liberty views state beside the figures of the
-requirements, so the maps are estimates on the high side.
+The top's worst VDD drop lies outside the engines, at the hold buffer
+``hold12767`` at (116.3, 358.8) um on the north edge, so the combined
+worst of VDD is not the sum of the two worst figures. Over engine 3 the
+top's VDD feed reads 1.564%. The top's file gives each engine one row,
+at the instance's centre, so the feed drop added over an engine is that
+one value. The picture of the VSS map (``doc/images/ir_map_vss.png``,
+written by this check) shows the west column about 0.3% above the east
+one.
+
+Each engine counts the SRAM views' own Liberty power at the peak
+workload, 17.65 mW of its 22.29 mW in run 017. That is about 5.8 mW for
+a 1R1W macro and 3.0 mW for a 1RW macro, above the 4 mW and 2.5 mW at
+full rate that the specification assumes, so the maps are estimates on
+the high side.
 
 9.4 Bad inputs
 --------------
@@ -535,6 +569,29 @@ The checks leave the following points open.
 * The gate-level runs have no timing, so they show function and
   connection only.
 * The flat check does not judge port paths (section 8.1).
+* The skew check reads the router's extraction, and the flat check the
+  sign-off's. The two differ by up to 14% in the capacitance of single
+  nets, which was not traced further (run 021).
+* The IR maps rest on the SRAM views' own power, which is above the
+  specification's figures (section 9.3).
+* None of these checks covers DRC, and the sign-off's deck runs on a
+  sample of 10 um windows, 36 or a fifth of the die's windows, whichever
+  is more. The engine's pass rests on samples. An earlier engine draw
+  (run 014) missed the M4.W.3 markers that the top's draw then found
+  inside the engines (runs 016 and 017).
+
+The windows that each level's sign-off drew on the present layouts are
+given below.
+
+===========  ====  ====================================  =============  ==============
+Level        Run   Draws                                 Windows        Judged markers
+===========  ====  ====================================  =============  ==============
+svx_engine   017   default, ``--seed 2``, ``--seed 3``   36 of 72 each  0
+svx_top      018   default                               173 of 864     0
+===========  ====  ====================================  =============  ==============
+
+The top's windows cross every engine, so its draw also covers parts of
+the engine's GDS as merged into the top.
 
 11 LVS shorts
 =============

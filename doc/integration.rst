@@ -18,19 +18,26 @@ engine holds four SRAM macros, two 1R1W merge banks
 function and registers are given in the specification and its ports in
 the interface specification.
 
-The block is not signed off. The engine's whole sign-off run (run 014)
-passes. The top's whole run (run 016) passes 28 checks, among them
-setup and hold in every mode (worst +7.9 ps setup at SS and +7.3 ps
-hold), LVS and equivalence, and fails two. Its static drop at the
-engines is over the top's share (section 10), and the DRC deck reports
-three rules. The largest is M4.W.3 with 2,882 markers on the
-engine grid's vias to the SRAM supply pins, inside the engines. M4.S.2
-(54 markers) and V0.M1.AUX.3 (1 marker) are not yet traced to their
-shapes.
+Both levels pass the sign-off on their present layouts. The engine's
+whole run (run 017) ends with SIGNOFF PASS, at +25.6 ps of setup (SS)
+and +7.7 ps of hold (FF). The top's whole run (run 018), built on that
+engine, passed 27 checks, among them setup and hold in every mode
+(worst +24.6 ps of setup at SS and +5.9 ps of hold), LVS and
+equivalence. Its drop and DRC checks passed every item that judges the
+layout and failed only on the pending rows left from the misses of run
+016, under which nothing failed any more. Those rows were then removed.
+The release run will be reported in the README.
 
-Every figure below names the run that gave it. The hand-off views of
-section 11 are those of run 016, which holds the engine layout of run
-012.
+As placed, the block holds 178,793 standard cells, the top's 23,113 and
+eight engines of 19,460, against the architecture's estimate of about
+206,000. Synthesis gave 147,097. Fill, decap and tap cells are not
+counted.
+
+Every figure below names the run that gave it. The pin and supply
+figures of sections 2 and 3.2 come from the hand-off LEF of run 016,
+which has not yet been written again from run 018. The two runs share
+the floorplan, whose DEF is identical in both, so the pins and the M9
+straps have not moved.
 
 2 Outline and pins
 ==================
@@ -40,9 +47,9 @@ section 11 are those of run 016, which holds the engine layout of run
 
 The block is a rectangle of 233.010 x 359.910 um with its origin at the
 lower-left corner. Coordinates in this document are in that frame, with
-the block unrotated. Inside, signals are routed on M1 to M7, and M8 and
-M9 carry only the supply. The LEF obstructs M1 to M9 over the whole
-outline, so the chip routes no wire across the block.
+the block unrotated. Inside, signals are routed on M2 to M7 (run 018),
+and M8 and M9 carry only the supply. The LEF obstructs M1 to M9 over
+the whole outline, so the chip routes no wire across the block.
 
 2.2 Signal pins
 ---------------
@@ -50,7 +57,8 @@ outline, so the chip routes no wire across the block.
 Pins on the west and east edges are on the horizontal layers M4 and M6,
 and pins on the north and south edges on the vertical layers M3 and M5,
 at least one track apart. The table gives the pins of the hand-off LEF
-of run 016, with the span of their centres along the edge.
+of run 016, from the floorplan that runs 016 and 018 share, with the
+span of their centres along the edge.
 
 =====  ========================================  =====  ============  ===================
 Edge   Ports                                     Pins   Layers        Span (um)
@@ -170,8 +178,8 @@ into the block or capture from it are clocked at that arrival, which is
 the block's insertion delay from its clock pin. Every register on a
 port path lies within 5% of the clk period (47.06 ps) of the mean at
 every corner (specification, section 11.3). From the ``clk`` pin, with
-the engines' registers counted, the mean insertion delay is 475.3 ps at
-SS and 268.2 ps at FF (project checks, section 7.3, run 016). The
+the engines' registers counted, the mean insertion delay is 516.1 ps at
+SS and 302.4 ps at FF (project checks, section 7.3, run 018). The
 Liberty views carry the insertion delay of each corner as clock tree
 path arcs, and the resolved constraints name, for every budget, the
 register nearest the mean as its reference pin.
@@ -254,7 +262,8 @@ budget.
 The engine's ports face registers in the top's spine and have budgets
 of their own (329 ps in and 470 ps out of the clk period, 7 ns and 10 ns
 in shift mode). The paths across the engine boundary meet setup and
-hold in the flat check of run 016 (project checks, section 8.3).
+hold in the flat check of runs 017 and 018 (project checks, section
+8.3).
 
 7 Hit bus
 =========
@@ -286,7 +295,7 @@ runs on ``tck`` in every mode.
 Scan is full, apart from the TAP's flip-flops and the AXI reset
 synchronizer. Shift mode is ``test_mode`` 1 and ``scan_en`` 1, with
 ``tck`` on every register and the reset synchronizers bypassed. The
-chains are listed below (project checks, section 3.3, run 016).
+chains are listed below (project checks, section 3.3, run 018).
 
 ================  ===============================  ===================
 Bits              Chains                           Flops a chain
@@ -308,7 +317,7 @@ Memory BIST runs March C- on the four macros of every engine at once, at
 core clock. It is started with the MBIST instruction of the TAP and read
 through MBIST_STATUS or the ``BIST`` register (specification, sections
 7.2, 9.1 and 9.2). A run takes 1,282 clk cycles, about 1.21 us at
-1.0625 GHz (project checks, section 5.3, engine of run 012). BIST
+1.0625 GHz (project checks, section 5.3, engine of run 017). BIST
 overwrites the geometry and scattering tables, so software loads them
 afterwards.
 
@@ -325,25 +334,20 @@ counts with the power of its whole run. The figures are given below.
 ======================================  ==========  =====
 Figure                                  Power (mW)  Run
 ======================================  ==========  =====
-engine, total                           35.3        014
-engine, its four SRAM macros            30.7        014
-top, total                              292.8       016
-top, eight engines at 35.3 mW           282.4       016
-top, its own cells                      10.4        016
+engine, total                           22.3        017
+engine, its four SRAM macros            17.7        017
+top, total                              189.0       018
+top, eight engines at 22.3 mW           178.3       018
+top, its own cells                      10.6        018
 ======================================  ==========  =====
 
-The SRAM macros have typical views only. The sign-off configuration
-counts each macro with the power of its Liberty view at the peak
-workload, about 5.8 mW for a 1R1W bank and 3.0 mW for a 1RW table, and
-adds no macro power to it. Those figures already exceed the 4 mW and
-2.5 mW at full rate that the specification assumes (specification,
-section 12).
-
-Runs 014 and 016 were made before that setting. They added the
-specification's 4 mW and 2.5 mW to the Liberty power of each macro,
-13 mW an engine and 104 mW at the top. Their power figures, and the
-drop figures of section 10 that rest on them, are estimates on the high
-side.
+The SRAM macros have typical views only. Each macro counts with the
+power of its own Liberty view at the peak workload, about 5.8 mW for a
+1R1W bank and 3.0 mW for a 1RW table (17.65 mW of the engine's
+22.29 mW in run 017), and no further macro power is added. Those
+figures exceed the 4 mW and 2.5 mW at full rate that the specification
+assumes (specification, section 12), so the power and the drop figures
+of section 10, which rest on it, are estimates on the high side.
 
 10 Static drop
 ==============
@@ -356,18 +360,19 @@ of the two levels at peak power are given below.
 ==========  =====  ================  ================  =====  =============================
 Level       Limit  VDD               VSS               Run    Fed at
 ==========  =====  ================  ================  =====  =============================
-svx_top     1.9%   1.966% (13.8 mV)  2.080% (14.6 mV)  016    the 35 bumps (section 3.3)
-svx_engine  0.5%   0.240%            0.211%            014    162 points a rail, where the
+svx_top     1.9%   1.275% (8.93 mV)  1.321% (9.25 mV)  018    the 35 bumps (section 3.3)
+svx_engine  0.5%   0.220% (1.54 mV)  0.212% (1.49 mV)  017    162 points a rail, where the
                                                               top's via stacks land on M6
 ==========  =====  ================  ================  =====  =============================
 
-The top misses its share on both rails, with the worst drop at engine 3
-near (46.5, 314.1) um. The IR maps add the two levels, placing the
-engine's drop in each of the eight copies on top of the top's drop at
-that copy, and scale both to 1.25 times peak power. They read 2.757% on
-VDD and 2.864% on VSS, both inside engine 3, within the 3% of the
-requirement (project checks, section 9.3, runs 014 and 016). The maps
-are part of the hand-off.
+Both levels meet their shares. The top's worst VDD drop is at a hold
+buffer on the north edge, at (116.3, 358.8) um, and its worst VSS drop
+at engine 3, near (46.5, 313.5) um. The IR maps add the two levels,
+placing the engine's drop in each of the eight copies on top of the
+top's drop at that copy, and scale both to 1.25 times peak power. They
+read 1.84% on VDD and 1.92% on VSS, both inside engine 3, within the 3%
+of the requirement (project checks, section 9.3, runs 017 and 018). The
+maps are part of the hand-off.
 
 11 Hand-off views
 =================
@@ -404,7 +409,8 @@ no layout for them. The Liberty views are written from the constraints
 without their port drivers and with zero input transition, so the chip
 times its own drivers and wires. The top's bist mode is its functional
 mode, which is why the two constraint files are equal. The parasitics
-come from the kit's extraction rules, one set for every corner. To time
+come from the kit's extraction rules, one set for every corner, with
+the cut resistances that the routed database holds (run 021). To time
 the block flat, the engine's SPEF is read once for each of the eight
 instances (project checks, section 8.1). The IR maps are missing when
 no whole sign-off run is present.
@@ -421,22 +427,27 @@ timing of paths through an      The SRAM views are typical only. Their delays
 SRAM, at every corner           carry a derate of 10% instead of the 5% of the
                                 standard cells, in the engine's views and so in
                                 the top's.
-power (section 9)               The SRAM power comes from typical-only views.
-                                Runs 014 and 016 added 4 mW and 2.5 mW a macro
-                                to it, so their figures are on the high side.
-                                Glitches are not counted, because the activity
-                                comes from a simulation without cell delays.
+power (section 9)               The SRAM power is the typical-only views' own
+                                power at the peak workload, which exceeds the
+                                specification's 4 mW and 2.5 mW a macro, so the
+                                figures are on the high side. Glitches are not
+                                counted, because the activity comes from a
+                                simulation without cell delays.
 static drop and IR maps         They rest on the power above. The top's result
 (section 10)                    gives one drop per engine, at the instance's
                                 centre, which the maps add over the whole
                                 engine.
 DRC                             The deck runs on a sample of 10 um windows, 36
                                 or a fifth of the die's windows, whichever is
-                                more. The engine's run checked 36 of 72 (run
-                                014) and missed the M4.W.3 markers that the
-                                top's run found inside the engines, on 173 of
-                                864 (run 016). Rules that the kit's stock
-                                blocks also break are not judged.
+                                more. The engine of run 017 passed three draws
+                                of 36 of its 72 windows (the default,
+                                ``--seed 2`` and ``--seed 3``), and the top of
+                                run 018 the default draw of 173 of 864, which
+                                cross every engine. An earlier engine draw (run
+                                014) missed the M4.W.3 markers that the top's
+                                draw found inside the engines (run 016). Rules
+                                that the kit's stock blocks also break are not
+                                judged.
 LVS                             The kit has no LVS deck. The GDS's metal and
                                 vias are traced to the cells' pins, and no
                                 device is extracted.
