@@ -9,6 +9,7 @@ SHELL        := /bin/bash
 RESTORED     := $(shell python3 scripts/restore_mtimes.py)
 
 include tools/tools.mk
+include flow/ir_sources.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 12
@@ -45,8 +46,10 @@ function:
 # Implementation
 # --------------------------------------------------------------------
 
+# The sign-off's feed points are built too, since its rebuilt check
+# holds them to the committed copies.
 .PHONY: all implementation
-all: synth gds-engine views-engine gds-top
+all: synth gds-engine views-engine gds-top ir-sources
 
 implementation: all
 
