@@ -353,8 +353,23 @@ turn is caught by the reads and writes presented together in
 waits for its macro, and it is caught by ``test=tap``, whose four starts
 placed in that wait must be refused (section 2.2).
 
-The remaining survivors are listed below with the reason that no test
-of the ports catches them.
+The engine is also mutated on its own in the sign-off of run 019, the
+release run, and checked through the same runs of the top. All 30
+mutants over all modules are caught (one more was proved equal), and 18
+of the 20 in control logic are caught, against the same requirements
+of 85% and 70%.
+
+=============  ======  ==========  =========  ========  =========
+Engine draw    Drawn   Caught      Proved     Survived  Required
+                                   equal
+=============  ======  ==========  =========  ========  =========
+all modules    30      30 (100%)   1          0         85%
+control        20      18 (90%)    0          2         70%
+=============  ======  ==========  =========  ========  =========
+
+The remaining survivors of both draws are listed below with the reason
+that no test of the ports catches them. The last two come from the
+engine's draw.
 
 ===============================  ============================================
 Mutant                           Reason
@@ -373,6 +388,28 @@ saturation of ``age_q`` at 255   track stays 255 cycles in the pipeline. The
 of engine 5's geometry macro     cycle. Its read data is registered where it
 stuck at 1                       is used, so only the macro's pins and power
                                  change.
+``svx_engine_issue.sv:133``,     ``issue_phi0`` then loads the phi0 of the
+load enable (``move``) of        holding register on every edge. A track is
+``issue_phi0`` stuck at 1        taken only on an edge after which it moves
+                                 on at the next (specification, section
+                                 5.1), so on every edge without a move the
+                                 holding register still holds the track last
+                                 moved and the load gives the same value.
+                                 The register never differs, in any stage
+                                 or cycle.
+``svx_helix.sv:110``, reset of   ``product_valid`` then takes ``issue_valid``
+``product_valid`` removed        on the first edge of a core reset and holds
+                                 a 1 when a track was being issued
+                                 (``test=core_reset`` and ``test=protocol``
+                                 reach this). The second edge loads the
+                                 cleared ``issue_valid``, and in between
+                                 ``helix_valid`` is held cleared and the
+                                 drain has no strobe, so nothing takes the
+                                 stale bit. The core reset asserts and
+                                 releases only on edges shared with
+                                 ``axi_clk`` (specification, section 8.2),
+                                 so it lasts at least two clk edges for any
+                                 pulse on ``rst_n``.
 ===============================  ============================================
 
 6 Coverage
