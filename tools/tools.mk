@@ -262,6 +262,18 @@ $(ENGINE_ROUTED)/svx_engine.lef $(ENGINE_ROUTED)/svx_engine_slow.lib &: $(ENGINE
 $(ENGINE_ROUTED)/svx_engine_%.lib: $(ENGINE_PD)/6_final.odb $(ENGINE_SDC) $(FLOW_DIR)/engine/abstract.tcl
 	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/abstract.tcl,engine_routed_$*)
 
+# Resolved constraints of each mode for the hand-off, one session a mode
+ENGINE_MODES     := func shift bist
+ENGINE_SDC_VIEWS := $(foreach mode,$(ENGINE_MODES),$(ENGINE_ROUTED)/svx_engine.$(mode).sdc)
+
+$(ENGINE_SDC_VIEWS): private export VIEWS_DIR = $(ENGINE_ROUTED)
+$(ENGINE_ROUTED)/svx_engine.func.sdc:  private export VIEWS_SDC_MODE = func
+$(ENGINE_ROUTED)/svx_engine.shift.sdc: private export VIEWS_SDC_MODE = shift
+$(ENGINE_ROUTED)/svx_engine.bist.sdc:  private export VIEWS_SDC_MODE = bist
+
+$(ENGINE_ROUTED)/svx_engine.%.sdc: $(ENGINE_PD)/6_final.odb $(PROJECT_DIR)/constraints/svx_engine.%.sdc $(FLOW_DIR)/engine/sdc.tcl
+	$(call run_layout,svx_engine,$(FLOW_DIR)/engine/sdc.tcl,engine_sdc_$*)
+
 $(ENGINE_ROUTE_PICTURE): $(ENGINE_PD)/6_final.def $(PROJECT_DIR)/scripts/layout_picture.py
 	$(PYTHON) $(PROJECT_DIR)/scripts/layout_picture.py $< $@ --show M3 --show M4
 
@@ -505,7 +517,7 @@ IR_MAP_INPUTS := --top-ir $(PROJECT_DIR)/build/signoff/svx_top/ir \
                  --top-def $(TOP_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
 HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff
 HANDOFF_FILES := $(TOP_GDS) $(TOP_VIEWS) $(CHECKS_DIR)/svx_top/6_final.v $(CHECKS_DIR)/svx_top/6_final.spef \
-                 $(ENGINE_ROUTED_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
+                 $(ENGINE_ROUTED_VIEWS) $(ENGINE_SDC_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
@@ -515,6 +527,7 @@ handoff: $(HANDOFF_FILES)
 	cp $(CHECKS_DIR)/svx_top/6_final.v $(HANDOFF_DIR)/svx_top.v
 	cp $(CHECKS_DIR)/svx_top/6_final.spef $(HANDOFF_DIR)/svx_top.spef
 	cp $(ENGINE_ROUTED_VIEWS) $(HANDOFF_DIR)/svx_engine/
+	cp $(ENGINE_SDC_VIEWS) $(HANDOFF_DIR)/svx_engine/
 	cp $(ENGINE_PD)/6_final.v $(HANDOFF_DIR)/svx_engine/svx_engine.v
 	cp $(CHECK_ENGINE_SPEF) $(HANDOFF_DIR)/svx_engine/svx_engine.spef
 	cp $(ENGINE_GDS) $(HANDOFF_DIR)/svx_engine/svx_engine.gds
