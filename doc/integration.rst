@@ -398,7 +398,8 @@ File                                   Contents                                 
 ``svx_top.v``                          routed netlist, engines as instances       none
 ``svx_top.spef``                       parasitics of the routed top               one RC set
 ``svx_engine/``                        the same views of the engine (GDS, LEF,    as for the top
-                                       three Liberty views, netlist, SPEF)
+                                       three Liberty views, resolved
+                                       constraints of each mode, netlist, SPEF)
 ``ir_maps/``                           drop of both levels at 1.25 times peak     none
                                        power, CSV and picture per rail, summary
 ``SHA256SUMS``                         checksums of every other file              none
