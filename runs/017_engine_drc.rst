@@ -47,6 +47,9 @@ There the router ran a vertical M1 wire of 36 nm between two V1 vias
 over the pin's horizontal arm, with M1 patches beside it, so the M1
 around the cell's V0 grew taller than the V0.
 
+Runs 023 and 024 give M4.S.2 and V0.M1.AUX.3 each on its own, and this
+record the M4.W.3 class and the engine's run.
+
 2 Fix
 =====
 

@@ -60,7 +60,8 @@ the engine with its grid's vias and its routes from M2 (run 017), and
 the top built on it with the repair stage aimed at 15 ps (run 018).
 Run 019 built the same layouts again from a fresh clone, with the same
 figures, and has no rows of its own. Run 022 simulated their netlists.
-Runs 020 and 021 read the layout of run 016 and have no rows. Run 013's
+Runs 020 and 021 read the layout of run 016, and runs 023 and 024 give
+two of run 017's DRC classes on their own; they have no rows. Run 013's
 row is its layout with hold repair on the missed ends only.
 Run 016's rows are that run's layout, with the repair stage on the
 routed database (row repaired), on the engine of run 012. Run 014
