@@ -838,5 +838,8 @@ svx_engine   0.5%                  the points on its M6 straps where the
 ===========  ====================  ==========================================
 
 Memory power is 2.5 mW per 1RW and 4 mW per 1R1W macro at full rate.
-Timing and power that depend on a macro rest on typical-only Liberty and
-are estimates.
+The sign-off counts each SRAM at its view's own Liberty power at the
+peak workload, about 3.0 mW a 1RW and 5.8 mW a 1R1W macro, with nothing
+added. That is more than the figures above, so the power and the drop
+figures that rest on it are estimates on the high side. Timing and power
+that depend on a macro rest on typical-only Liberty and are estimates.
