@@ -822,7 +822,11 @@ one pair runs over its merge banks, because the banks draw the densest
 current (4 mW in 281 um2). The engine's grid is M1 and M2 rails, M5 straps (also across
 the macros' M4 supply pins) and M6 straps, and its supply pins are its
 M6 straps. The M6 strap pitch is set so that every M7 column crosses
-straps of both nets.
+straps of both nets. The vias from the M5 straps to the macros' M4
+supply bars, which are 0.096 um high, have M4 enclosures 0.072 um high,
+because the rules forbid an M4 shape whose height is an even multiple of
+the 24 nm minimum, and they keep 64 nm from the end of each signal pin
+at the macro's pin edge.
 
 Static drop is linear in current, so the requirement of 3% at 1.25
 times peak power is 2.4% at peak power. The levels' drops add, and the
