@@ -503,7 +503,6 @@ START_DELAY = 2
 
 ACCESS_NORMAL = "normal"
 ACCESS_REFUSED = "refused"
-ACCESS_UNDEFINED = "undefined"
 
 
 def start_arrival(first_edge: int, missed: bool = False) -> int:
@@ -512,8 +511,9 @@ def start_arrival(first_edge: int, missed: bool = False) -> int:
     return first_edge + START_DELAY + int(missed)
 
 
+# The edge that takes the access already holds off a start.
 def access_in_progress(handshake: int, edge: int) -> bool:
-    return handshake + ACCESS_TAKEN < edge <= handshake + ACCESS_ANSWERED
+    return handshake + ACCESS_TAKEN <= edge <= handshake + ACCESS_ANSWERED
 
 
 @dataclass(frozen=True)
@@ -522,21 +522,22 @@ class BistStart:
     rejected: bool
 
 
+# handshakes are table accesses. Other accesses to the table window (a
+# write of the low half, an absent configuration entry or a refused
+# access) hold off a start only on the edge that takes them.
 def bist_start(edge: int, run: bool, idle: bool, running: bool,
-               handshakes: Sequence[int] = ()) -> BistStart:
+               handshakes: Sequence[int] = (),
+               window_handshakes: Sequence[int] = ()) -> BistStart:
     busy = any(access_in_progress(handshake, edge) for handshake in handshakes)
-    refused = run or not idle or running or busy
+    taken = any(edge == handshake + ACCESS_TAKEN for handshake in window_handshakes)
+    refused = run or not idle or running or busy or taken
     return BistStart(started=not refused, rejected=refused)
 
 
-def table_access(handshake: int, start_edge: Optional[int], table: int) -> str:
+def table_access(handshake: int, start_edge: Optional[int]) -> str:
     # An allowed access beside the one start near it, which nothing else
     # refuses. BIST outlasts any access, so a start before the access is
     # taken still runs when it is.
-    if start_edge is None or start_edge > handshake + ACCESS_TAKEN:
-        return ACCESS_NORMAL
-    if start_edge < handshake + ACCESS_TAKEN:
+    if start_edge is not None and start_edge < handshake + ACCESS_TAKEN:
         return ACCESS_REFUSED
-    if table == TABLE_CONFIG:
-        return ACCESS_NORMAL
-    return ACCESS_UNDEFINED
+    return ACCESS_NORMAL

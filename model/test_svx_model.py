@@ -325,24 +325,34 @@ def test_bist_start_conditions():
         assert model.bist_start(50, run, idle, running) == model.BistStart(False, True)
 
 
+# Outcome of a start beside an access whose handshake is on edge 40, by
+# arrival edge from 40 to 50: S started, R refused, and the access N done
+# or X refused.
+ARRIVALS = range(40, 51)
+STARTS = "SSRRRRRRRSS"
+ACCESSES = "XXNNNNNNNNN"
+
+
 def test_bist_start_during_table_access():
-    # handshake at edge 40: taken at 42, answered by 48
-    for edge in range(43, 49):
-        assert model.bist_start(edge, False, True, False, [40]) == model.BistStart(False, True)
-    for edge in (41, 42, 49):
-        assert model.bist_start(edge, False, True, False, [40]).started
+    for edge, outcome in zip(ARRIVALS, STARTS):
+        want = model.BistStart(started=outcome == "S", rejected=outcome == "R")
+        assert model.bist_start(edge, False, True, False, [40]) == want
 
     # a start whose synchronizer may or may not miss its first edge
-    for missed in (False, True):
-        edge = model.start_arrival(42, missed)
-        assert model.bist_start(edge, False, True, False, [40]).rejected
+    for first_edge in (40, 42):
+        for missed in (False, True):
+            edge = model.start_arrival(first_edge, missed)
+            assert model.bist_start(edge, False, True, False, [40]).rejected
+
+
+def test_bist_start_beside_other_window_access():
+    for edge in ARRIVALS:
+        want = model.BistStart(started=edge != 42, rejected=edge == 42)
+        assert model.bist_start(edge, False, True, False, window_handshakes=[40]) == want
 
 
 def test_table_access_beside_a_start():
-    geometry, config = model.TABLE_GEOMETRY, model.TABLE_CONFIG
-    assert model.table_access(40, None, geometry) == model.ACCESS_NORMAL
-    assert model.table_access(40, 41, geometry) == model.ACCESS_REFUSED
-    assert model.table_access(40, 42, geometry) == model.ACCESS_UNDEFINED
-    assert model.table_access(40, 42, config) == model.ACCESS_NORMAL
-    for edge in (43, 48, 49):
-        assert model.table_access(40, edge, geometry) == model.ACCESS_NORMAL
+    assert model.table_access(40, None) == model.ACCESS_NORMAL
+    for edge, outcome in zip(ARRIVALS, ACCESSES):
+        want = model.ACCESS_REFUSED if outcome == "X" else model.ACCESS_NORMAL
+        assert model.table_access(40, edge) == want
