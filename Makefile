@@ -86,13 +86,18 @@ ci: test-model test-scripts function check-floorplan route-engine equivalence-ro
 # Sign-off
 # --------------------------------------------------------------------
 
+# Release 1.0 first, then the patched top of release 1.1 on the same
+# engine, each with its project checks and hand-off.
 .PHONY: signoff
-signoff: all
+signoff: all eco
 	@status=0; \
 	$(SIGNOFF) run signoff/svx_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/svx_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(SIGNOFF) run signoff/svx_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k project-checks-eco || status=1; \
+	$(MAKE) handoff-1.1 || status=1; \
 	exit $$status
 
 .PHONY: clean
@@ -128,17 +133,67 @@ check-vt-top: check-top-database $(CHECK_TOP_NETLIST)
 # sign-off run of each level wrote, so that both levels are read as the
 # sign-off read them. The engine's parasitics go on each copy.
 FLAT_SIGNOFF := build/signoff
+FLAT_TOP     ?= svx_top
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@status=0; \
 	for corner in slow:SS fast:FF; do \
 	  name=$${corner%%:*}; process=$${corner##*:}; \
 	  log=$(CHECKS_DIR)/flat_timing/$$name.log; \
-	  CHECK_TOP_NETLIST=$(FLAT_SIGNOFF)/svx_top/layout/final.v \
+	  CHECK_TOP_NETLIST=$(FLAT_SIGNOFF)/$(FLAT_TOP)/layout/final.v \
 	  CHECK_ENGINE_NETLIST=$(FLAT_SIGNOFF)/svx_engine/layout/final.v \
 	  CHECK_ENGINE_SPEF=$(FLAT_SIGNOFF)/svx_engine/parasitics/$$process.spef \
-	  CHECK_TOP_SPEF=$(FLAT_SIGNOFF)/svx_top/parasitics/$$process.spef \
+	  CHECK_TOP_SPEF=$(FLAT_SIGNOFF)/$(FLAT_TOP)/parasitics/$$process.spef \
 	  CHECK_SDC=constraints/svx_top.func.sdc CHECK_CORNER=$$name \
 	    $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(flat timing|worst|PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
 	done; exit $$status
+
+# ====================================================================
+# Release 1.1: functional ECO on the released top
+# ====================================================================
+
+# eco/ holds the RTL patch and the bench patch. They are applied to a
+# copy, with the synthesis script that reads the RTL beside it, so that
+# the committed RTL and scripts stay those of release 1.0.
+ECO_COPIED := $(shell find rtl tb models constraints -type f) tools/synth.tcl
+
+$(ECO_SOURCE)/.patched: eco/rtl.patch eco/bench.patch $(ECO_COPIED)
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tools
+	@cp -r rtl tb models constraints $(ECO_SOURCE)/ && cp tools/synth.tcl $(ECO_SOURCE)/tools/
+	@cd $(ECO_SOURCE) && patch -s -p1 < $(CURDIR)/eco/rtl.patch && patch -s -p1 < $(CURDIR)/eco/bench.patch
+	@touch $@
+
+# The released RTL with the bench patch alone, for the failing run
+$(ECO_RELEASED)/.patched: eco/bench.patch $(ECO_COPIED)
+	@rm -rf $(ECO_RELEASED) && mkdir -p $(ECO_RELEASED)
+	@cp -r rtl tb models $(ECO_RELEASED)/
+	@cd $(ECO_RELEASED) && patch -s -p1 < $(CURDIR)/eco/bench.patch
+	@touch $@
+
+$(ECO_DIR)/design.json: design.json $(ECO_SOURCE)/.patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py design.json build/eco/source > $@
+
+.PHONY: eco
+eco: $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_GDS)
+
+# --------------------------------------------------------------------
+# Project checks on the patched top
+# --------------------------------------------------------------------
+
+ECO_TOP_NETLIST := $(ECO_CHECKS)/svx_top/6_final.v
+ECO_TOP_SPEF    := $(ECO_CHECKS)/svx_top/6_final.spef
+
+.PHONY: project-checks-eco check-scan-eco check-reset-eco check-bist-eco check-vt-eco check-skew-eco \
+        check-flat-timing-eco check-ir-maps-eco
+project-checks-eco: check-scan-eco check-reset-eco check-bist-eco check-vt-eco check-skew-eco \
+                    check-flat-timing-eco check-ir-maps-eco
+
+check-vt-eco: $(ECO_TOP_NETLIST)
+	$(PYTHON) scripts/check_vt_share.py $(ECO_TOP_NETLIST) --top svx_top --limit $(SLVT_LIMIT)
+
+check-flat-timing-eco:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=svx_top_eco CHECKS_DIR=$(ECO_CHECKS)
+
+check-ir-maps-eco:
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_INPUTS_ECO) --out $(ECO_CHECKS)/ir_maps
