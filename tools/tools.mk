@@ -533,3 +533,173 @@ handoff: $(HANDOFF_FILES)
 	cp $(ENGINE_GDS) $(HANDOFF_DIR)/svx_engine/svx_engine.gds
 	-$(PYTHON) $(PROJECT_DIR)/scripts/ir_map.py $(IR_MAP_INPUTS) --out $(HANDOFF_DIR)/ir_maps
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# ====================================================================
+# Release 1.1: functional ECO on the released top
+# ====================================================================
+
+# The patched copy carries its own copy of the synthesis script, which
+# finds the RTL beside itself. Release 1.0's rules above stay as they
+# are, so make still rebuilds the 1.0 databases.
+ECO_DIR      := $(PROJECT_DIR)/build/eco
+ECO_SOURCE   := $(ECO_DIR)/source
+ECO_RELEASED := $(ECO_DIR)/released
+ECO_SYNTH    := $(ECO_DIR)/synth/svx_top/svx_top.v
+ECO_PD       := $(ECO_DIR)/pd/svx_top
+ECO_FINAL    := $(ECO_PD)/6_final.odb $(ECO_PD)/6_final.def $(ECO_PD)/6_final.v
+ECO_GDS      := $(ECO_PD)/6_final.gds
+ECO_CHECKS   := $(PROJECT_DIR)/build/checks_eco
+
+$(ECO_SYNTH): $(ECO_SOURCE)/.patched
+	@echo "synthesis of the patched svx_top in $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/in
+	@SYNTH_LIBERTY="$(strip $(LIBERTY))" $(GATESYN) $(ECO_SOURCE)/tools/synth.tcl svx_top $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+# The patch is placed and routed on the released routed database.
+$(ECO_FINAL) &: $(TOP_PD)/6_final.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/functional_eco.tcl
+	@echo "top_functional_eco"
+	@mkdir -p $(LOG_DIR) $(ECO_PD)
+	@RESULTS_DIR=$(ECO_PD) ECO_START_DIR=$(TOP_PD) ENGINE_RESULTS_DIR=$(ENGINE_PD) FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_HOOKS=$(TOOLS_DIR)/layout_hooks.tcl \
+	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(FLOW_DIR)/top/functional_eco.tcl \
+	  > $(LOG_DIR)/top_functional_eco.log 2>&1 || { tail -n 20 $(LOG_DIR)/top_functional_eco.log; exit 1; }
+	@grep -E '^(refusal term|access start, low|placement|added|new paths|router violations|patch):' $(LOG_DIR)/top_functional_eco.log
+
+$(ECO_GDS): $(ECO_PD)/6_final.def $(ENGINE_GDS) $(ENGINE_ROUTED)/svx_engine.lef $(PROJECT_DIR)/scripts/top_gds.py
+	@echo "top_gds of the patched top"
+	@mkdir -p $(LOG_DIR)
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(PROJECT_DIR)/scripts/top_gds.py --allow-empty 'fake.*' \
+	  --block $(ENGINE_ROUTED)/svx_engine.lef $(ENGINE_GDS) $< $@ \
+	  > $(LOG_DIR)/top_eco_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/top_eco_gds.log; exit 1; }
+
+.PHONY: synth-eco eco-top-1.1 gds-eco
+synth-eco:   $(ECO_SYNTH)
+eco-top-1.1: $(ECO_FINAL)
+gds-eco:     $(ECO_GDS)
+
+# --------------------------------------------------------------------
+# Bench runs of the patch
+# --------------------------------------------------------------------
+
+# The edge test on the released RTL must fail on exactly the eight
+# starts that arrive on H+2, and pass on the patched RTL.
+ECO_SIM_FILES = $(1)/rtl/svx_pkg.sv $(sort $(wildcard $(1)/rtl/common/*.sv)) $(sort $(wildcard $(1)/rtl/engine/*.sv)) \
+                $(sort $(wildcard $(1)/rtl/top/*.sv)) $(wildcard $(PROJECT_DIR)/models/*.sv) \
+                $(foreach package,$(TB_PACKAGES),$(1)/tb/$(package).sv) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/tb/*.sv))) \
+                $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+.PHONY: eco-bench-released eco-bench
+eco-bench-released: $(ECO_RELEASED)/.patched
+	@mkdir -p $(ECO_DIR)/bench
+	@cd $(ECO_RELEASED) && $(POPPY) sim $(call ECO_SIM_FILES,$(ECO_RELEASED)) \
+	  --top svx_tb --seed 1 --threads $(TOOL_THREADS) --timescale 1ns/1ps +test=bist_edges \
+	  > $(ECO_DIR)/bench/bist_edges_released.log 2>&1 || true
+	@grep -E 'bist_edges: [0-9]+ cases|ERROR bist_edges' $(ECO_DIR)/bench/bist_edges_released.log | cut -c1-160
+	@test "$$(grep -c 'ERROR bist_edges' $(ECO_DIR)/bench/bist_edges_released.log)" = 8 \
+	  && test "$$(grep 'ERROR bist_edges' $(ECO_DIR)/bench/bist_edges_released.log | grep -vc 'start H+2:')" = 0 \
+	  && grep -q '^BENCH FAIL' $(ECO_DIR)/bench/bist_edges_released.log \
+	  || { echo "FAIL: the released RTL did not fail on exactly the eight H+2 starts"; exit 1; }
+	@echo "PASS: the released RTL fails on the eight H+2 starts"
+
+eco-bench: $(ECO_SOURCE)/.patched
+	@mkdir -p $(ECO_DIR)/bench
+	@cd $(ECO_SOURCE) && $(POPPY) sim $(call ECO_SIM_FILES,$(ECO_SOURCE)) \
+	  --top svx_tb --seed 1 --threads $(TOOL_THREADS) --timescale 1ns/1ps +test=bist_edges \
+	  > $(ECO_DIR)/bench/bist_edges_patched.log 2>&1 || true
+	@grep -E 'bist_edges: [0-9]+ cases|ERROR' $(ECO_DIR)/bench/bist_edges_patched.log | cut -c1-160
+	@grep -q '^BENCH PASS' $(ECO_DIR)/bench/bist_edges_patched.log && ! grep -q '^BENCH FAIL' $(ECO_DIR)/bench/bist_edges_patched.log \
+	  || { echo "FAIL: the edge test fails on the patched RTL"; exit 1; }
+	@echo "PASS: the patched RTL passes the edge test"
+
+# --------------------------------------------------------------------
+# Project checks and views of the patched top
+# --------------------------------------------------------------------
+
+define run_eco_layout
+	@echo "$(2)"
+	@mkdir -p $(LOG_DIR)
+	@RESULTS_DIR=$(ECO_PD) ENGINE_RESULTS_DIR=$(ENGINE_PD) FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_HOOKS=$(TOOLS_DIR)/layout_hooks.tcl \
+	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(1) > $(LOG_DIR)/$(2).log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(ECO_CHECKS)/svx_top/6_final.v $(ECO_CHECKS)/svx_top/6_final.spef &: $(ECO_PD)/6_final.odb $(CHECK_SCRIPTS)/check_database_views.tcl
+	@mkdir -p $(@D)
+	@CHECK_DATABASE=$< CHECK_NETLIST=$(ECO_CHECKS)/svx_top/6_final.v CHECK_SPEF=$(ECO_CHECKS)/svx_top/6_final.spef \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_database_views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -n 20 $(@D)/views.log; exit 1; }
+
+check-scan-eco: $(ECO_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan_shift.py $(ECO_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST) --top svx_top \
+	  --clock tck --chains 36 --work $(ECO_CHECKS)/scan_top --simulator "$(CHECK_GATE_SIMULATOR)"
+
+check-reset-eco: $(ECO_SOURCE)/.patched
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_reset_tb.sv --top check_reset_tb --rtl \
+	  --replace svx_register_file.sv=$(ECO_SOURCE)/rtl/top/svx_register_file.sv \
+	  --name reset_top --work $(ECO_CHECKS)/reset --simulator "$(CHECK_RTL_SIMULATOR)"
+
+check-bist-eco: $(ECO_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_top_bist_tb.sv --top check_top_bist_tb \
+	  --netlist $(ECO_CHECKS)/svx_top/6_final.v --netlist $(CHECK_ENGINE_NETLIST) \
+	  --name bist_top --work $(ECO_CHECKS)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_top_bist_tb.sv --top check_top_bist_tb \
+	  --netlist $(ECO_CHECKS)/svx_top/6_final.v --netlist $(CHECK_ENGINE_NETLIST) \
+	  --plusarg '+stuck_mem=g_engine[$(BIST_TOP_ENGINE)].u_engine.$(BIST_TOP_MACRO)' --plusarg +stuck_bit=9 \
+	  --plusarg +fail_engine=$(BIST_TOP_ENGINE) --expect-lines 1 'stuck at 0' \
+	  --name bist_top_stuck --work $(ECO_CHECKS)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
+
+check-skew-eco: $(ECO_CHECKS)/svx_top/6_final.spef
+	$(call run_skew_check,$(ECO_PD)/6_final.odb,$(ECO_CHECKS)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,slow,$(ENGINE_ROUTED)/svx_engine_slow.lib)
+	$(call run_skew_check,$(ECO_PD)/6_final.odb,$(ECO_CHECKS)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,fast,$(ENGINE_ROUTED)/svx_engine_fast.lib)
+
+IR_MAP_INPUTS_ECO := --top-ir $(PROJECT_DIR)/build/signoff/svx_top_eco/ir \
+                     --engine-ir $(PROJECT_DIR)/build/signoff/svx_engine/ir \
+                     --top-def $(ECO_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
+
+ECO_VIEWS_DIR := $(ECO_PD)/handoff
+ECO_VIEWS     := $(ECO_VIEWS_DIR)/svx_top.lef \
+                 $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS_DIR)/svx_top_$(corner).lib) \
+                 $(foreach mode,$(TOP_MODES),$(ECO_VIEWS_DIR)/svx_top.$(mode).sdc)
+ECO_VIEWS_IN  := $(ECO_PD)/6_final.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) \
+                 $(FLOW_DIR)/top/views.tcl
+
+$(ECO_VIEWS): private export VIEWS_DIR = $(ECO_VIEWS_DIR)
+$(ECO_VIEWS_DIR)/svx_top.lef $(ECO_VIEWS_DIR)/svx_top_slow.lib: private export VIEWS_CORNER = slow
+$(ECO_VIEWS_DIR)/svx_top_typical.lib: private export VIEWS_CORNER = typical
+$(ECO_VIEWS_DIR)/svx_top_fast.lib:    private export VIEWS_CORNER = fast
+$(ECO_VIEWS_DIR)/svx_top.func.sdc:    private export VIEWS_SDC_MODE = func
+$(ECO_VIEWS_DIR)/svx_top.shift.sdc:   private export VIEWS_SDC_MODE = shift
+$(ECO_VIEWS_DIR)/svx_top.bist.sdc:    private export VIEWS_SDC_MODE = bist
+
+$(ECO_VIEWS_DIR)/svx_top.lef $(ECO_VIEWS_DIR)/svx_top_slow.lib &: $(ECO_VIEWS_IN)
+	$(call run_eco_layout,$(FLOW_DIR)/top/views.tcl,top_eco_views_slow)
+
+$(ECO_VIEWS_DIR)/svx_top_%.lib: $(ECO_VIEWS_IN)
+	$(call run_eco_layout,$(FLOW_DIR)/top/views.tcl,top_eco_views_$*)
+
+$(ECO_VIEWS_DIR)/svx_top.%.sdc: $(ECO_VIEWS_IN)
+	$(call run_eco_layout,$(FLOW_DIR)/top/views.tcl,top_eco_sdc_$*)
+
+# Release 1.1 hands off the patched top with release 1.0's engine.
+HANDOFF_ECO_DIR   := $(PROJECT_DIR)/build/handoff-1.1
+HANDOFF_ECO_FILES := $(ECO_GDS) $(ECO_VIEWS) $(ECO_CHECKS)/svx_top/6_final.v $(ECO_CHECKS)/svx_top/6_final.spef \
+                     $(ENGINE_ROUTED_VIEWS) $(ENGINE_SDC_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
+
+.PHONY: handoff-1.1
+handoff-1.1: $(HANDOFF_ECO_FILES)
+	@rm -rf $(HANDOFF_ECO_DIR) && mkdir -p $(HANDOFF_ECO_DIR)/svx_engine
+	cp $(ECO_GDS) $(HANDOFF_ECO_DIR)/svx_top.gds
+	cp $(ECO_VIEWS) $(HANDOFF_ECO_DIR)/
+	cp $(ECO_CHECKS)/svx_top/6_final.v $(HANDOFF_ECO_DIR)/svx_top.v
+	cp $(ECO_CHECKS)/svx_top/6_final.spef $(HANDOFF_ECO_DIR)/svx_top.spef
+	cp $(ENGINE_ROUTED_VIEWS) $(HANDOFF_ECO_DIR)/svx_engine/
+	cp $(ENGINE_SDC_VIEWS) $(HANDOFF_ECO_DIR)/svx_engine/
+	cp $(ENGINE_PD)/6_final.v $(HANDOFF_ECO_DIR)/svx_engine/svx_engine.v
+	cp $(CHECK_ENGINE_SPEF) $(HANDOFF_ECO_DIR)/svx_engine/svx_engine.spef
+	cp $(ENGINE_GDS) $(HANDOFF_ECO_DIR)/svx_engine/svx_engine.gds
+	-$(PYTHON) $(PROJECT_DIR)/scripts/ir_map.py $(IR_MAP_INPUTS_ECO) --out $(HANDOFF_ECO_DIR)/ir_maps
+	cd $(HANDOFF_ECO_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
