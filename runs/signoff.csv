@@ -31,3 +31,20 @@ svx_top,synth_cells,9497
 svx_top,timed_endpoints,23559
 svx_top,tracks_per_engine_cycle,0.25
 svx_top,wire_length_um,453533
+svx_top_eco,bench_engines,8
+svx_top_eco,bench_latency_cycles,13
+svx_top_eco,bench_tracks_per_cycle,2
+svx_top_eco,cell_area_um2,2845.21
+svx_top_eco,core_area_um2,83223.4
+svx_top_eco,die_area_um2,83862.6
+svx_top_eco,excepted_endpoints,772
+svx_top_eco,exceptions,14
+svx_top_eco,hold_slack_ns,0.006147
+svx_top_eco,max_delays_ns,0.941176
+svx_top_eco,period_ns,0.941176
+svx_top_eco,power_mw,188.981
+svx_top_eco,setup_slack_ns,0.024639
+svx_top_eco,synth_cells,9548
+svx_top_eco,timed_endpoints,23559
+svx_top_eco,tracks_per_engine_cycle,0.25
+svx_top_eco,wire_length_um,453651
