@@ -77,10 +77,12 @@ check-floorplan: place-engine
 
 # Reference model, bench with mutants and coverage, the engine's flow
 # through placement and routing, equivalence of its routed netlist,
-# constraint checks of both levels and the floorplan targets.
+# constraint checks of both levels, the floorplan targets, and the edge
+# test of release 1.1 on the released and the patched RTL.
 .PHONY: ci
-ci: test-model test-scripts function check-floorplan route-engine equivalence-routed-engine early
-	@echo "ci: 7 passed, 0 failed"
+ci: test-model test-scripts function check-floorplan route-engine equivalence-routed-engine early \
+    eco-bench-released eco-bench
+	@echo "ci: 9 passed, 0 failed"
 
 # --------------------------------------------------------------------
 # Sign-off
