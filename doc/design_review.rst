@@ -164,9 +164,13 @@ L4    The top pads hold to 10 ps because   The checks' extraction had lost the  
       ps on a clk to axi_clk path.         Liberty, so the platform's via
                                            values landed in ohms. The script
                                            now keeps the database's values.
-L5    A BIST start that arrives on the     Open. The RTL is frozen, and the     specification, section
-      second clk edge after a table        specification tells software not to  9.2
-      access is taken (H+2) lets the       start BIST during a table access.
-      access complete with OKAY but read
-      data 0 or lose a write.
+L5    A BIST start that arrives on the     Closed in release 1.1 by an ECO on   bench ``test=bist_edges``
+      second clk edge after a table        release 1.0's routed top. The        and ``test=tap`` of the
+      access is taken (H+2) lets the       access strobe with address bit 15    patched bench; run 025
+      access complete with OKAY but read   joins the table-busy term, so the
+      data 0 or lose a write.              start is refused (specification,
+                                           section 9.2). Every access to the
+                                           table window refuses a start on its
+                                           H+2, because the full decode comes
+                                           too late for the sequencer.
 ====  ===================================  ===================================  =========================

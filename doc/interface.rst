@@ -98,6 +98,13 @@ traffic                       opened, and stop at its end. Every request of
                               that event is sent.
 BIST start during traffic     Refused, ``bist_rejected`` is set, and traffic
                               is unaffected.
+BIST start and a table       Set by the edge on which the start arrives
+access                        (specification, section 9.2). Before the edge
+                              that takes the access (H+2), BIST runs and the
+                              access gets SLVERR. From H+2 to H+8 the start
+                              is refused and the access completes with OKAY.
+                              Later, both complete. No order ends with OKAY
+                              and wrong or lost data.
 ``run`` set while BIST runs   SLVERR, ``run`` stays 0.
 core reset against traffic    Specification, section 8.2: work in flight is
                               discarded, open request events are closed by

@@ -667,19 +667,26 @@ The start from the TAP passes a two-stage synchronizer on clk. It
 arrives at the sequencer on the third rising edge of clk after the
 rising edge of tck that leaves Update-DR, or on the fourth when the
 synchronizer's first stage misses that edge. A start that arrives while
-``run`` is 1, while ``idle`` is 0, while BIST runs or while a table
-access is in progress is refused. A refused start sets
+``run`` is 1, while ``idle`` is 0, while BIST runs, while a table access
+is in progress or on the edge on which the register file takes an
+access to the table window is refused. A refused start sets
 ``bist_rejected`` and has no other effect.
 
 A table access in this section is a read, or a write of the high half,
-that section 7.3 allows. A write of the low half only stages its data,
-and an entry above 8 of the configuration table answers at once, so
-neither holds off a start. The edges of an access are counted on clk
-from the rising edge H of ``axi_clk`` at which its address handshake
+that section 7.3 allows. The edges of an access are counted on clk from
+the rising edge H of ``axi_clk`` at which its address handshake
 completes (ARVALID with ARREADY, or AWVALID and WVALID with AWREADY and
 WREADY), which is also a rising edge of clk. The register file takes the
 access on edge H+2. The access is in progress on edges H+3 to H+8, and
 its response is valid from edge H+10.
+
+Every other access to the table window (address bit 15 set) is also
+taken on edge H+2 and refuses a start arriving on that edge, but on no
+later edge. These are a write of the low half, which only stages its
+data, a read or write of an entry above 8 of the configuration table,
+which answers at once, and an access that section 7.3 refuses. The
+sequencer decodes only address bit 15 on that edge, because the full
+table decode arrives too late in the clk period.
 
 The table below gives the result of a start by the edge on which it
 arrives, where nothing else refuses it.
@@ -689,18 +696,22 @@ Start arrives   Result
 ==============  =========================================================
 before H+2      BIST runs. The access is taken while BIST runs and is
                 refused with SLVERR (section 7.3).
-H+2             BIST runs. The access completes with OKAY, but a read of
-                the geometry or scattering table returns undefined data
-                and a write to either is lost.
-H+3 to H+8      The start is refused and sets ``bist_rejected``. The
+H+2 to H+8      The start is refused and sets ``bist_rejected``. The
                 access completes with OKAY and reads or writes the
                 entry.
 after H+8       BIST runs. The access has already read or written the
                 entry, and completes with OKAY.
 ==============  =========================================================
 
-Software cannot see the edge on which a start arrives, so it must not
-start BIST while it accesses the tables.
+Release 1.0 let a start that arrived on H+2 run, and the access then
+completed with OKAY while a read of the geometry or scattering table
+returned undefined data and a write to either was lost. Release 1.1
+refuses that start.
+
+Software cannot see the edge on which a start arrives. Every order of a
+start and an access has one of the results above, so software that
+starts BIST while it accesses the tables reads ``bist_rejected`` and the
+access responses to learn which result it got.
 
 9.3 Scan
 --------

@@ -81,7 +81,7 @@ Besides the model, the bench checks the following at every edge:
 
 The model also sorts every window that is alone on its module in its
 event by the ends of its ranges before clipping. The cases are those of
-section 2.3, and every run prints the number of windows in each at its
+section 2.4, and every run prints the number of windows in each at its
 end.
 
 1.3 Table sets
@@ -207,7 +207,62 @@ Attempt  Access  S         Result   S on copy    Result on
 
 The copy's run fails on every attempt.
 
-2.3 Range ends
+2.3 BIST start on every edge of an access
+-----------------------------------------
+
+Release 1.1 adds an edge test to the bench, as a patch in ``eco/`` that
+make applies to a copy of the bench. It runs alone as ``test=bist_edges`` and at the end of ``test=tap``, so the
+sign-off's twelve runs cover it on the RTL and on both netlists. The
+release 1.0 bench itself is unchanged.
+
+The test places one TAP start against one table access for every
+combination of the cases below, 88 in all.
+
+=================  ==========================================
+Case               Values
+=================  ==========================================
+engine             1 and 6
+table              geometry and scattering
+access             read of the low half, write of the high half
+arrival edge       H to H+10
+=================  ==========================================
+
+Each case begins with a core reset, which clears ``bist_rejected``, and
+loads the entry with both halves. The scan of the MBIST register starts
+on a tck edge whose Update-DR edge falls between a quarter and three
+quarters of a clk period after a clk edge, so the synchronizer cannot
+miss its first edge, and whose first clk edge S has the parity that
+puts H on an ``axi_clk`` edge. The access is presented on the clk
+falling edge before H-4. The bench then measures S-H from its own view
+of the handshake and of the tck and clk edges, without probes into the
+design, and fails the case unless the start arrives on the target edge
+S+2. It checks the response, the read data, ``STATUS.bist_running``
+and ``bist_rejected``, the ``BIST`` register and both halves of the
+entry against the outcome of the specification's table (section 9.2),
+which the model package gives. After a BIST run the tables hold 0, so
+a write on H+9 or H+10, done before BIST, and the absence of a write
+refused on H or H+1 cannot be seen. Reads are checked on every edge.
+
+The table below gives the test on the release 1.0 RTL and on the
+patched RTL (run 025).
+
+===========  =======  ======  ========  ========  ============================
+RTL          Cases    Placed  Differ    BIST      Failing cases
+                                        runs
+===========  =======  ======  ========  ========  ============================
+release 1.0  88       88      8         40        every start on H+2: BIST
+                                                  started, access OKAY, read 0
+                                                  or write lost
+patched      88       88      0         32        none
+===========  =======  ======  ========  ========  ============================
+
+On the patched RTL the eight attempts of section 2.2 show 3 starts and
+5 refusals, since starts on H+2 are now refused. Other accesses to the
+table window also refuse a start on their H+2 (a write of the low half,
+a configuration entry above 8, a refused access), which the test does
+not place.
+
+2.4 Range ends
 --------------
 
 ``test=tables`` ends with events of one track each, aimed at the ends
@@ -443,7 +498,7 @@ The bench has the following known weaknesses:
   largest value, or a wrong value below 20, goes unseen.
 * The workload and the style 0 tables use full-width windows, so their
   strips and z strips clip to 0 and 2047 and do not test the range
-  arithmetic (section 2.3). The aimed tracks of ``test=tables`` reach
+  arithmetic (section 2.4). The aimed tracks of ``test=tables`` reach
   both ends of both ranges, but each exact end and the narrow window
   rest on one window, of one table set and one seed. Those tracks have
   cot 0 and a d0 of 400 at most, so the helix's z terms and large
@@ -451,7 +506,7 @@ The bench has the following known weaknesses:
 * The directed cases rely on the style 1 constants to aim tracks at
   modules and boundaries. A change of those constants silently moves
   the tracks, and only the request counts in the log show it. The
-  range tracks of section 2.3 are aimed through the model instead, and
+  range tracks of section 2.4 are aimed through the model instead, and
   a case they miss fails the run.
 * The bench checks the ordering of reads and writes through ``MARGIN``
   only. The age of a track and the merge pipeline registers are
