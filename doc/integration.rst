@@ -18,26 +18,43 @@ engine holds four SRAM macros, two 1R1W merge banks
 function and registers are given in the specification and its ports in
 the interface specification.
 
-Both levels pass the sign-off on their present layouts. The engine's
-whole run (run 017) ends with SIGNOFF PASS, at +25.6 ps of setup (SS)
-and +7.7 ps of hold (FF). The top's whole run (run 018), built on that
-engine, passed 27 checks, among them setup and hold in every mode
-(worst +24.6 ps of setup at SS and +5.9 ps of hold), LVS and
-equivalence. Its drop and DRC checks passed every item that judges the
-layout and failed only on the pending rows left from the misses of run
-016, under which nothing failed any more. Those rows were then removed.
-The release run will be reported in the README.
+This document describes release 1.1, which is release 1.0's routed top
+with a functional ECO (run 025) and release 1.0's engine (run 017). The
+ECO adds four cells (two buffers, a NOR2 and an OR2), so that a BIST
+start arriving on the clk edge that takes a table-window access is
+refused (specification, section 9.2). Seven nets are routed again, four
+of them new. Release 1.1 differs from release 1.0 only by these cells
+and nets and by the fill and decap cells around the new cells. No cell
+of release 1.0 moved, and the ports, pins, pin order, outline,
+placement and clock tree are unchanged, which the frozen check of run
+025 confirms. The hand-off LEF of release 1.1 is identical, byte for
+byte, to the one written from release 1.0's routed top, so its 1,231
+pins (1,229 signal pins, VDD and VSS) have the same names, directions,
+layers and rectangles. The PINS sections of the two routed DEFs are
+identical as well.
 
-As placed, the block holds 178,793 standard cells, the top's 23,113 and
-eight engines of 19,460, against the architecture's estimate of about
-206,000. Synthesis gave 147,097. Fill, decap and tap cells are not
-counted.
+The engine's whole run (run 017) ends with SIGNOFF PASS, at +25.6 ps of
+setup (SS) and +7.7 ps of hold (FF). The top's whole run (run 025),
+built on that engine, passed 32 checks, among them setup and hold in
+every mode (worst +24.6 ps of setup at SS and +6.1 ps of hold at FF),
+the frozen layout, IR drop, DRC, LVS and equivalence with the
+synthesized patched RTL. The one check that did not pass is the record
+check, because the run's figures were not yet recorded, so its verdict
+reads SIGNOFF FAIL. They have been recorded since, equal to the run's
+own.
 
-Every figure below names the run that gave it. The pin and supply
-figures of sections 2 and 3.2 come from the hand-off LEF of run 016,
-which has not yet been written again from run 018. The two runs share
-the floorplan, whose DEF is identical in both, so the pins and the M9
-straps have not moved.
+As placed, the block holds 178,797 standard cells, the top's 23,117
+(four more than release 1.0) and eight engines of 19,460, against the
+architecture's estimate of about 206,000. Synthesis gave 147,097 for
+release 1.0. The patched RTL synthesizes to 9,548 top cells (147,148
+with the engines), and that netlist serves only as the reference for
+equivalence, because the layout was patched and not rebuilt. Fill,
+decap and tap cells are not counted.
+
+The pin, layer and supply figures of sections 2 and 3 are read from the
+hand-off LEF of release 1.1. The timing, power and drop figures come
+from the sign-off of the patched top (run 025) and of the engine (run
+017), and each names its run.
 
 2 Outline and pins
 ==================
@@ -47,7 +64,7 @@ straps have not moved.
 
 The block is a rectangle of 233.010 x 359.910 um with its origin at the
 lower-left corner. Coordinates in this document are in that frame, with
-the block unrotated. Inside, signals are routed on M2 to M7 (run 018),
+the block unrotated. Inside, signals are routed on M2 to M7 (run 025),
 and M8 and M9 carry only the supply. The LEF obstructs M1 to M9 over
 the whole outline, so the chip routes no wire across the block.
 
@@ -57,8 +74,7 @@ the whole outline, so the chip routes no wire across the block.
 Pins on the west and east edges are on the horizontal layers M4 and M6,
 and pins on the north and south edges on the vertical layers M3 and M5,
 at least one track apart. The table gives the pins of the hand-off LEF
-of run 016, from the floorplan that runs 016 and 018 share, with the
-span of their centres along the edge.
+of release 1.1, with the span of their centres along the edge.
 
 =====  ========================================  =====  ============  ===================
 Edge   Ports                                     Pins   Layers        Span (um)
@@ -152,11 +168,11 @@ on each edge).
 -----------
 
 The block must be fed at every bump of the array. The drop figures of
-section 10 come from a sign-off that feeds each bump at 16 points, four
-on each strap of its net within 6 um of the bump centre (288 points on
-VDD and 272 on VSS), and at no other place. A bump that is left out or
-moved raises the drop above those figures. Drops are given against a
-supply of 0.7 V.
+section 10 come from a sign-off (run 025) that feeds each bump at 16
+points, four on each strap of its net within 6 um of the bump centre
+(288 points on VDD and 272 on VSS), and at no other place. A bump that
+is left out or moved raises the drop above those figures. Drops are
+given against a supply of 0.7 V.
 
 4 Clocks
 ========
@@ -172,17 +188,39 @@ block's timing assumes no offset between them there. Every clock
 carries an uncertainty of 28 ps for setup and 8 ps for hold in the
 block's timing.
 
-Port budgets (section 6) count from the mean clock arrival at the
-block's registers. They assume that the chip's registers which launch
-into the block or capture from it are clocked at that arrival, which is
-the block's insertion delay from its clock pin. Every register on a
-port path lies within 5% of the clk period (47.06 ps) of the mean at
-every corner (specification, section 11.3). From the ``clk`` pin, with
-the engines' registers counted, the mean insertion delay is 516.1 ps at
-SS and 302.4 ps at FF (project checks, section 7.3, run 018). The
-Liberty views carry the insertion delay of each corner as clock tree
-path arcs, and the resolved constraints name, for every budget, the
-register nearest the mean as its reference pin.
+Port budgets (section 6) count from the mean clock arrival at the top's
+own registers, measured from the block's clock pin. The engines are
+hard macros at this level, and their registers are not part of that
+mean. The budgets assume that the chip's registers which launch into
+the block or capture from it are clocked at that arrival, and the
+chip's hold budget at a port (a least delay of 0) is read from the same
+point. The resolved constraints carry each mean as the clock pin of a
+reference register (``-reference_pin``), a top register near the mean.
+The means of the sign-off (run 025) and the reference registers of the
+resolved constraints are given below.
+
+===========  ==========  =======  =======  ==================================
+Clock        Modes       SS (ps)  FF (ps)  Reference register
+===========  ==========  =======  =======  ==================================
+``clk``      func, bist  514.3    304.1    ``u_latency_monitor.age_q[112]``
+``axi_clk``  func, bist  510.3    267.1    ``u_axi_slave.reg_wdata[11]``
+``tck``      func, bist  538.1    277.3    ``u_tap.idcode_shift[23]``
+``tck``      shift       518.9    303.1    ``u_register_file.margin[0]``
+===========  ==========  =======  =======  ==================================
+
+The resolved constraints were written in a session at SS, and the
+sign-off picks its own reference register at each corner. In func mode
+each register of the table lies within 1.5 ps of the mean at SS and at
+FF.
+
+Every register on a port path lies within 5% of the clk period
+(47.06 ps) of the mean at every corner (specification, section 11.3).
+The clock tree check counts each engine at its clock pin plus its own
+insertion delay, and on the patched top it finds a mean of 516.1 ps at
+SS and 302.4 ps at FF, with no sink farther than 41.0 ps from it
+(project checks, section 7.3). That mean judges the balance of the tree
+and is not the reference of the budgets. The Liberty views carry the
+insertion delay of each corner as clock tree path arcs.
 
 ``tck`` runs at 20 ns and is asynchronous to ``clk``. The TAP and the
 BIST sequencer exchange single bits with the core through two-stage
@@ -233,7 +271,7 @@ In test mode the reset synchronizers are bypassed.
 In every mode each input is driven by a ``BUFx2_ASAP7_75t_R`` and each
 output drives 10 fF, in the constraints and in the sign-off
 configuration alike. A budget is the time the chip takes outside the
-block, counted from the mean clock arrival at the block's registers. For
+block, counted from the reference arrival of its clock (section 4). For
 an input it is the latest arrival at the pin, and for an output the time
 the chip needs before its capturing edge. The least delay is 0 at every
 port. The budgets are listed below.
@@ -265,6 +303,19 @@ in shift mode). The paths across the engine boundary meet setup and
 hold in the flat check of runs 017 and 018 (project checks, section
 8.3).
 
+That check lists the port paths without a verdict, and they read down
+to -33.1 ps of hold at SS (from ``trk1_data[0]`` to
+``u_distributor.idle_q``) and -30.0 ps at FF. A flat session takes the
+engines' 21,280 registers into its mean, so its reference for the
+``clk`` ports falls on an engine register that is clocked at 468.2 ps
+at SS, 45.8 ps before the mean of the top's own registers (514.0 ps on
+the top of run 018), and the inputs are launched about that much
+earlier. The same path holds by +10.8 ps in the sign-off of run 025,
+which counts from the arrivals of section 4. At FF the flat reference
+is clocked 40.8 ps before the mean (263.1 against 303.9 ps). The chip
+must read the port budgets against the arrivals of section 4 and not
+against a flat session's mean.
+
 7 Hit bus
 =========
 
@@ -295,7 +346,8 @@ runs on ``tck`` in every mode.
 Scan is full, apart from the TAP's flip-flops and the AXI reset
 synchronizer. Shift mode is ``test_mode`` 1 and ``scan_en`` 1, with
 ``tck`` on every register and the reset synchronizers bypassed. The
-chains are listed below (project checks, section 3.3, run 018).
+chains are listed below (project checks, section 3.3). The patched top
+has the same chains, which its scan check shifted without a mismatch.
 
 ================  ===============================  ===================
 Bits              Chains                           Flops a chain
@@ -336,9 +388,9 @@ Figure                                  Power (mW)  Run
 ======================================  ==========  =====
 engine, total                           22.3        017
 engine, its four SRAM macros            17.7        017
-top, total                              189.0       018
-top, eight engines at 22.3 mW           178.3       018
-top, its own cells                      10.6        018
+top, total                              189.0       025
+top, eight engines at 22.3 mW           178.3       025
+top, its own cells                      10.6        025
 ======================================  ==========  =====
 
 The SRAM macros have typical views only. Each macro counts with the
@@ -360,7 +412,7 @@ of the two levels at peak power are given below.
 ==========  =====  ================  ================  =====  =============================
 Level       Limit  VDD               VSS               Run    Fed at
 ==========  =====  ================  ================  =====  =============================
-svx_top     1.9%   1.275% (8.93 mV)  1.321% (9.25 mV)  018    the 35 bumps (section 3.3)
+svx_top     1.9%   1.275% (8.93 mV)  1.321% (9.25 mV)  025    the 35 bumps (section 3.3)
 svx_engine  0.5%   0.220% (1.54 mV)  0.212% (1.49 mV)  017    162 points a rail, where the
                                                               top's via stacks land on M6
 ==========  =====  ================  ================  =====  =============================
@@ -369,19 +421,22 @@ Both levels meet their shares. The top's worst VDD drop is at a hold
 buffer on the north edge, at (116.3, 358.8) um, and its worst VSS drop
 at engine 3, near (46.5, 313.5) um. The IR maps add the two levels,
 placing the engine's drop in each of the eight copies on top of the
-top's drop at that copy, and scale both to 1.25 times peak power. They
-read 1.84% on VDD and 1.92% on VSS, both inside engine 3, within the 3%
-of the requirement (project checks, section 9.3, runs 017 and 018). The
-maps are part of the hand-off.
+top's drop at that copy, and scale both to 1.25 times peak power
+(project checks, section 9.3). From runs 017 and 025 they read 1.84% on
+VDD and 1.92% on VSS, both inside engine 3, within the 3% of the
+requirement. The maps are part of the hand-off.
 
 11 Hand-off views
 =================
 
-``make handoff`` writes the views of the routed top and engine into
-``build/handoff``, and the IR maps from the last whole sign-off runs,
-whatever their verdict. ``make signoff`` rebuilds both levels, runs the
-sign-off and the project checks, and ends with the hand-off. The files
-are listed below.
+``make handoff-1.1`` writes the views of the patched top and of release
+1.0's engine into ``build/handoff-1.1``, with the IR maps from the last
+whole sign-off runs of both (runs 025 and 017), whatever their verdict.
+``make handoff`` writes release 1.0's views into ``build/handoff`` in
+the same way. ``make signoff`` rebuilds both levels and signs off
+release 1.0 and then the patched top, each followed by its project
+checks and its hand-off. The files of either hand-off are listed
+below.
 
 =====================================  =========================================  ==================
 File                                   Contents                                   Corner or mode
@@ -443,7 +498,7 @@ DRC                             The deck runs on a sample of 10 um windows, 36
                                 more. The engine of run 017 passed three draws
                                 of 36 of its 72 windows (the default,
                                 ``--seed 2`` and ``--seed 3``), and the top of
-                                run 018 the default draw of 173 of 864, which
+                                run 025 the default draw of 173 of 864, which
                                 cross every engine. An earlier engine draw (run
                                 014) missed the M4.W.3 markers that the top's
                                 draw found inside the engines (run 016). Rules
