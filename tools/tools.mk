@@ -652,6 +652,7 @@ check-bist-eco: $(ECO_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST)
 	  --plusarg +fail_engine=$(BIST_TOP_ENGINE) --expect-lines 1 'stuck at 0' \
 	  --name bist_top_stuck --work $(ECO_CHECKS)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
 
+check-skew-eco: CHECKS_DIR := $(ECO_CHECKS)
 check-skew-eco: $(ECO_CHECKS)/svx_top/6_final.spef
 	$(call run_skew_check,$(ECO_PD)/6_final.odb,$(ECO_CHECKS)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,slow,$(ENGINE_ROUTED)/svx_engine_slow.lib)
 	$(call run_skew_check,$(ECO_PD)/6_final.odb,$(ECO_CHECKS)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,fast,$(ENGINE_ROUTED)/svx_engine_fast.lib)
