@@ -735,3 +735,69 @@ built from the same wiring, vias and cell pins. On run 016 no crossing
 was found between 400 sampled signal nets and either supply, nor within
 200 pairs of those nets, but no short of a signal net has been planted
 and located yet.
+
+12 Release 1.1
+==============
+
+12.1 Checks of the patched top
+------------------------------
+
+Release 1.1 patches the routed top of release 1.0 (run 025). The checks
+of sections 3 to 9 run again on the patched database with release 1.0's
+engine, through the targets below, and write to ``build/checks_eco/``.
+``make project-checks-eco`` runs them all. The reset check simulates the
+RTL with the patched register file in place of the released one.
+
+=============================  ==============================================
+Target                         Check
+=============================  ==============================================
+``check-scan-eco``             scan shift, patched top and engine netlists
+``check-reset-eco``            control outputs after reset, patched RTL
+``check-bist-eco``             BIST through the TAP, clean and stuck
+``check-vt-eco``               SLVT share of the patched top
+``check-skew-eco``             patched top's clock tree at SS and FF
+``check-flat-timing-eco``      both levels flat, from the patched top's
+                               whole sign-off run
+``check-ir-maps-eco``          IR maps of the patched top and the engine
+=============================  ==============================================
+
+Each passed on the database of run 025 with the results below.
+
+=========================  ==============================================
+Check                      Result
+=========================  ==============================================
+scan shift                 36 chains, lengths 621 to 665
+reset                      no control output unknown
+BIST                       clean, and engine 5's ``u_bank1`` stuck bit
+                           reported as fail 0x20
+SLVT share                 9.2% of 23,117 cells
+clock tree                 every port register within 41.0 ps (SS) and
+                           31.8 ps (FF) of the mean, limit 47.1 ps
+flat timing                SS +25.0 / +23.7 ps, FF +298.2 / +8.3 ps
+                           (setup / hold)
+IR maps                    VDD 1.84%, VSS 1.92% at 1.25 times peak power
+=========================  ==============================================
+
+12.2 Edge test on both RTLs
+---------------------------
+
+``make eco-bench-released`` runs the edge test (verification document,
+section 2.3) on the release 1.0 RTL with the bench patch alone, and
+passes only when the bench fails on exactly the eight starts that
+arrive on H+2. ``make eco-bench`` runs it on the patched RTL and passes
+on BENCH PASS. Both run in continuous integration. Each target's pass
+condition was applied to the other target's log once: on the patched
+RTL's log the first prints that the released RTL did not fail on
+exactly the eight H+2 starts, and on the released RTL's log the second
+prints that the edge test fails.
+
+12.3 Release 1.0 hand-off
+-------------------------
+
+The hand-off that ``make handoff`` builds for release 1.0 is compared
+with the checksum list written at the release commit
+(``runs/025_handoff_1.0.sha256``). The IR map text files name the
+checkout's path in their headers, so they are compared with that path
+replaced. The comparison was made by hand in run 025 and is not a make
+target.
+

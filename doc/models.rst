@@ -458,14 +458,15 @@ The model decides the following points:
 5.3 Tests
 ---------
 
-``test_svx_model.py`` holds 27 cases. In 23 of them the expected values
+``test_svx_model.py`` holds 28 cases. In 23 of them the expected values
 were worked out by hand from the formulas. There is at least one case
 for each formula, and cases for the merge union, an empty event, a
 shared and an unshared track, the drain order, the last and empty
 words, event order with a discarded word, and a tag mismatch. The other
-four cover a BIST start against a table access (the arrival edge after
-the start's synchronizer, and the refusal while an access is in
-progress, as in the specification, section 9.2). The run takes 0.1 s. Each of
+five cover a BIST start against a table access (the arrival edge after
+the start's synchronizer, the result on every edge from H to H+10 of
+release 1.1, and the refusal on H+2 alone by other accesses to the table
+window, as in the specification, section 9.2). The run takes 0.2 s. Each of
 twelve deliberate changes to the model (floor against truncation, the
 saturation of ``cbin``, the rounding of ``zspan/2``, the module order,
 the last flag, the sharing bound and others) made at least one case

@@ -53,9 +53,13 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 018  top     global      +9.5      0        +5.4     0                n/a  83,863 um2, 2,953 um2
 018  top     routed      -19.2     -19.2    +1.7     0                0    83,863 um2, 2,953 um2
 018  top     repaired    +4.5      0        +9.3     0                0    83,863 um2, 2,978 um2
+025  top     ECO 1.1     +4.6      0        +9.3     n/a              0    83,863 um2, 2,978 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
-Runs 017 and 018 are the layouts that the make targets give today:
+Run 025 is the ECO of release 1.1 on the routed top of run 018: four
+cells added, seven nets routed again and no cell moved, read in the
+router's session like the repaired row above it. Runs 017 and 018 are
+the layouts of release 1.0 that the make targets give today:
 the engine with its grid's vias and its routes from M2 (run 017), and
 the top built on it with the repair stage aimed at 15 ps (run 018).
 Run 019 built the same layouts again from a fresh clone, with the same
