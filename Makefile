@@ -97,6 +97,7 @@ signoff: all eco
 	$(SIGNOFF) run signoff/svx_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff-1.0 || status=1; \
 	$(SIGNOFF) run signoff/svx_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks-eco || status=1; \
 	$(MAKE) handoff-1.1 || status=1; \
@@ -199,3 +200,13 @@ check-flat-timing-eco:
 
 check-ir-maps-eco:
 	$(PYTHON) scripts/ir_map.py $(IR_MAP_INPUTS_ECO) --out $(ECO_CHECKS)/ir_maps
+
+# --------------------------------------------------------------------
+# Release 1.0 rebuilt
+# --------------------------------------------------------------------
+
+# The hand-off of release 1.0 must equal the one built at its release
+# commit, with the GDS dates and the checkout's path left out.
+.PHONY: check-handoff-1.0
+check-handoff-1.0:
+	$(PYTHON) scripts/handoff_digest.py build/handoff --root $(CURDIR) --compare runs/025_handoff_1.0.digest

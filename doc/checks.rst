@@ -794,10 +794,17 @@ prints that the edge test fails.
 12.3 Release 1.0 hand-off
 -------------------------
 
-The hand-off that ``make handoff`` builds for release 1.0 is compared
-with the checksum list written at the release commit
-(``runs/025_handoff_1.0.sha256``). The IR map text files name the
-checkout's path in their headers, so they are compared with that path
-replaced. The comparison was made by hand in run 025 and is not a make
-target.
+``make check-handoff-1.0`` compares the hand-off that ``make handoff``
+builds for release 1.0 with the digest list of the one built at the
+release commit e8b2762 (``runs/025_handoff_1.0.digest``), and ``make
+signoff`` runs it after the hand-off. ``handoff_digest.py`` takes a
+checksum of every file, with two things left out. A GDS file carries
+the time of its writing in the dates of its library and of each
+structure, which are set to zero. The IR map text files name the
+checkout's folder, which is replaced by a fixed word. Every other byte
+of the GDS, LEF, Liberty, SPEF, netlists, constraints and maps counts.
 
+The check passed on this checkout and on the fresh clone of run 026.
+With one digest of the list changed it failed with ``1 of 25 files
+differ``, and its tests cover a changed geometry byte, a changed text
+file and a GDS file cut short.

@@ -174,9 +174,16 @@ was run in a clone of the release commit e8b2762 on a copy of this
 build, and in this checkout after the ECO commits. Of the 25 files, 22
 have equal checksums. The three IR map text files name the checkout's
 path in their header lines (``/work/rel10`` against ``/work/main``),
-and with that path replaced they are equal too. The GDS, LEF, Liberty,
-SPEF, netlists and constraints carry no time stamp. The checksum list of
-the release commit is kept in ``runs/025_handoff_1.0.sha256``.
+and with that path replaced they are equal too. The raw checksum list
+of the release commit is kept in ``runs/025_handoff_1.0.sha256``.
+
+The fresh clone of run 026 wrote its GDS files anew, and the two GDS
+files of its hand-off then differed from that list as well, only in the
+dates of the GDS library and structure records. ``scripts/handoff_digest.py``
+now leaves out those dates and the checkout's path, and ``make
+check-handoff-1.0`` compares against its list of the release commit
+(``runs/025_handoff_1.0.digest``). All 25 files are equal, in this
+checkout and in the fresh clone (project checks, section 12.3).
 
 7 Not checked
 =============
