@@ -101,6 +101,7 @@ signoff: all eco
 	$(SIGNOFF) run signoff/svx_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks-eco || status=1; \
 	$(MAKE) handoff-1.1 || status=1; \
+	$(MAKE) check-handoff-1.1 || status=1; \
 	exit $$status
 
 .PHONY: clean
@@ -207,6 +208,10 @@ check-ir-maps-eco:
 
 # The hand-off of release 1.0 must equal the one built at its release
 # commit, with the GDS dates and the checkout's path left out.
-.PHONY: check-handoff-1.0
+.PHONY: check-handoff-1.0 check-handoff-1.1
 check-handoff-1.0:
 	$(PYTHON) scripts/handoff_digest.py build/handoff --root $(CURDIR) --compare runs/025_handoff_1.0.digest
+
+# and release 1.1's the one of its release run
+check-handoff-1.1:
+	$(PYTHON) scripts/handoff_digest.py build/handoff-1.1 --root $(CURDIR) --compare runs/026_handoff_1.1.digest
