@@ -212,6 +212,6 @@ check-ir-maps-eco:
 check-handoff-1.0:
 	$(PYTHON) scripts/handoff_digest.py build/handoff --root $(CURDIR) --compare runs/025_handoff_1.0.digest
 
-# and release 1.1's the one of its release run
+# Release 1.1's hand-off must equal the one of its release run (run 026).
 check-handoff-1.1:
 	$(PYTHON) scripts/handoff_digest.py build/handoff-1.1 --root $(CURDIR) --compare runs/026_handoff_1.1.digest
