@@ -34,14 +34,12 @@ layers and rectangles. The PINS sections of the two routed DEFs are
 identical as well.
 
 The engine's whole run (run 017) ends with SIGNOFF PASS, at +25.6 ps of
-setup (SS) and +7.7 ps of hold (FF). The top's whole run (run 025),
-built on that engine, passed 32 checks, among them setup and hold in
-every mode (worst +24.6 ps of setup at SS and +6.1 ps of hold at FF),
-the frozen layout, IR drop, DRC, LVS and equivalence with the
-synthesized patched RTL. The one check that did not pass is the record
-check, because the run's figures were not yet recorded, so its verdict
-reads SIGNOFF FAIL. They have been recorded since, equal to the run's
-own.
+setup (SS) and +7.7 ps of hold (FF). The patched top's whole run of the
+release run (run 026), built on that engine, ends with SIGNOFF PASS in
+33 checks, among them setup and hold in every mode (worst +24.6 ps of
+setup at SS and +6.1 ps of hold at FF), the frozen layout, IR drop, DRC,
+LVS and equivalence with the synthesized patched RTL. Its figures equal
+those of run 025, which first built the patch.
 
 As placed, the block holds 178,797 standard cells, the top's 23,117
 (four more than release 1.0) and eight engines of 19,460, against the
