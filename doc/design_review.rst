@@ -136,8 +136,9 @@ S5    Ready decided from the sector bits   Ready decided from all of phi0,      
 
 A reading of the routed design and its records against the requirements
 raised the points below. Each was settled by a test, a run or a record,
-and none needed a change of the RTL. L5 was found by a probe of the
-testbench work on L2 and stays open.
+and none needed a change of the RTL before release 1.1. L5 was found by
+a probe of the testbench work on L2 and is closed by the ECO of release
+1.1.
 
 ====  ===================================  ===================================  =========================
 No.   Point                                Outcome                              Test or run
@@ -174,3 +175,53 @@ L5    A BIST start that arrives on the     Closed in release 1.1 by an ECO on   
                                            H+2, because the full decode comes
                                            too late for the sequencer.
 ====  ===================================  ===================================  =========================
+
+5 Review of the release 1.1 change
+==================================
+
+The change of release 1.1 (specification, section 9.2, and the RTL
+patch in ``eco/``) was worked through by a reader who had no part in it
+and was given the requirements, the specification, the interface
+specification and the RTL with the patch. Each case was simulated on
+the patched RTL with a testbench of the reader's own that forces the
+start after a chosen clk edge, or reasoned through where stated. The
+patch held for reads and high-half writes on every edge from H-2 to
+H+11, for back-to-back accesses and against AXI and core resets at
+H, H+2 and H+4. The points below were raised.
+
+====  ===================================  ===================================  =========================
+No.   Failing case                         Outcome                              Covered by
+====  ===================================  ===================================  =========================
+L6    A write of ``CONTROL.run`` with 1    Serious and open. The write sees     specification, section
+      taken on H+2 beside a start that     BIST not yet running and the         9.2; interface
+      arrives on H+2: the write gets OKAY  sequencer sees ``run`` still 0.      specification, section 3
+      and BIST runs with ``run`` set       Release 1.0 behaves the same. The
+      (simulated).                         fix, a further term ``start &
+                                           reg_write`` in ``table_busy``,
+                                           needs another ECO and was not
+                                           timed. Software must not start
+                                           BIST while it sets ``run``.
+L7    The interface row promised the       The row now covers a read or a       interface specification,
+      H+2 to H+8 refusal for every window  high-half write that the window      section 3
+      access, but a low-half write, an     allows, and says that other window
+      absent configuration entry or a      accesses refuse a start on H+2
+      refused access refuses a start on    only.
+      H+2 only (simulated).
+L8    A write with WSTRB other than 4'hF   Stated as an exception in section    specification, section
+      never reaches the register file and  9.2. No data is at risk.             9.2
+      refuses no start (simulated).
+L9    A high-half write followed by a      The row after H+8 now says that      specification, section
+      start on H+9 to H+11 completes with  BIST overwrites the geometry and     9.2
+      OKAY, and BIST then clears the       scattering entries, as section 7.3
+      entry (simulated).                   states, and keeps the
+                                           configuration entries.
+L10   The row before H+2 holds only while  The row now says so. BIST lasts      specification, section
+      BIST still runs on H+2 (reasoned     about 1,285 edges (measured).        9.2
+      from the measured length).
+L11   A table write taken before an AXI    Stated in the reset table of         specification, section
+      reset is still written, with no      section 8.2. The bench does not      8.2
+      response, and one taken before a     test it.
+      core reset is written while the
+      response is SLVERR (simulated).
+====  ===================================  ===================================  =========================
+

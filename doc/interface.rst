@@ -98,13 +98,21 @@ traffic                       opened, and stop at its end. Every request of
                               that event is sent.
 BIST start during traffic     Refused, ``bist_rejected`` is set, and traffic
                               is unaffected.
-BIST start and a table       Set by the edge on which the start arrives
-access                        (specification, section 9.2). Before the edge
-                              that takes the access (H+2), BIST runs and the
-                              access gets SLVERR. From H+2 to H+8 the start
-                              is refused and the access completes with OKAY.
-                              Later, both complete. No order ends with OKAY
-                              and wrong or lost data.
+BIST start and a table        Set by the edge on which the start arrives
+access                        (specification, section 9.2). For a read or a
+                              high-half write that the table window allows,
+                              BIST runs and the access gets SLVERR before
+                              the edge that takes it (H+2), while BIST still
+                              runs. From H+2 to H+8 the start is refused and
+                              the access completes with OKAY. Later, both
+                              complete, and BIST then overwrites the entry.
+                              Every other access to the window refuses a
+                              start on its H+2 only. No order ends with OKAY
+                              and wrong data from the access.
+BIST start and a write of     Not refused on the edge that takes the write,
+``CONTROL.run`` with 1        and BIST then runs with ``run`` set
+                              (specification, section 9.2). Software must
+                              not start BIST while it sets ``run``.
 ``run`` set while BIST runs   SLVERR, ``run`` stays 0.
 core reset against traffic    Specification, section 8.2: work in flight is
                               discarded, open request events are closed by

@@ -591,9 +591,12 @@ Reset alone         Effect
                     is 1 or 2, else t1. A stream that has sent nothing
                     since the framing state was cleared drops as many
                     events as the other had opened. An AXI access in
-                    progress completes with SLVERR.
+                    progress completes with SLVERR. A table write that
+                    the register file has taken is still written.
 ``axi_rst_n``       The AXI transaction in flight is dropped. The core, its
-                    registers and the framing state keep running.
+                    registers and the framing state keep running. A table
+                    write that the register file has taken is still
+                    written, with no response.
 ``trst_n``          The TAP goes to Test-Logic-Reset with IDCODE selected. A
                     running BIST continues.
 ==================  ========================================================
@@ -680,13 +683,15 @@ WREADY), which is also a rising edge of clk. The register file takes the
 access on edge H+2. The access is in progress on edges H+3 to H+8, and
 its response is valid from edge H+10.
 
-Every other access to the table window (address bit 15 set) is also
-taken on edge H+2 and refuses a start arriving on that edge, but on no
-later edge. These are a write of the low half, which only stages its
-data, a read or write of an entry above 8 of the configuration table,
-which answers at once, and an access that section 7.3 refuses. The
-sequencer decodes only address bit 15 on that edge, because the full
-table decode arrives too late in the clk period.
+Every other access to the table window (address bit 15 set) that
+reaches the register file is also taken on edge H+2 and refuses a start
+arriving on that edge, but on no later edge. These are a write of the
+low half, which only stages its data, a read or write of an entry above
+8 of the configuration table, which answers at once, and an access that
+section 7.3 refuses. The sequencer decodes only address bit 15 on that
+edge, because the full table decode arrives too late in the clk period.
+A write with WSTRB other than 4'hF is refused by the AXI port at once
+(section 7.1), never reaches the register file and refuses no start.
 
 The table below gives the result of a start by the edge on which it
 arrives, where nothing else refuses it.
@@ -695,18 +700,28 @@ arrives, where nothing else refuses it.
 Start arrives   Result
 ==============  =========================================================
 before H+2      BIST runs. The access is taken while BIST runs and is
-                refused with SLVERR (section 7.3).
+                refused with SLVERR (section 7.3). BIST runs for about
+                1,285 edges, and a start that arrives so early that BIST
+                has ended by H+2 leaves the access to complete with OKAY.
 H+2 to H+8      The start is refused and sets ``bist_rejected``. The
                 access completes with OKAY and reads or writes the
                 entry.
 after H+8       BIST runs. The access has already read or written the
-                entry, and completes with OKAY.
+                entry, and completes with OKAY. BIST then overwrites the
+                geometry and scattering entries (section 7.3), and the
+                configuration entries are kept.
 ==============  =========================================================
 
 Release 1.0 let a start that arrived on H+2 run, and the access then
 completed with OKAY while a read of the geometry or scattering table
 returned undefined data and a write to either was lost. Release 1.1
 refuses that start.
+
+A start that arrives on the edge that takes a write of ``CONTROL.run``
+with 1 is not refused in either release, since the write sees BIST not
+yet running and the sequencer sees ``run`` still 0. BIST then runs with
+``run`` set (design review, finding L6). Software must not start BIST
+while it sets ``run``.
 
 Software cannot see the edge on which a start arrives. Every order of a
 start and an access has one of the results above, so software that
