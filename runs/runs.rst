@@ -58,7 +58,10 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 
 Run 025 is the ECO of release 1.1 on the routed top of run 018: four
 cells added, seven nets routed again and no cell moved, read in the
-router's session like the repaired row above it. Runs 017 and 018 are
+router's session like the repaired row above it. Run 026, the release
+run of 1.1, built release 1.0 and the ECO again from a fresh clone with
+the same databases and figures, and has no rows of its own. Runs 017 and
+018 are
 the layouts of release 1.0 that the make targets give today:
 the engine with its grid's vias and its routes from M2 (run 017), and
 the top built on it with the repair stage aimed at 15 ps (run 018).
