@@ -76,7 +76,7 @@ with address bit 15``. A second run of the stage wrote the same DEF,
 byte for byte.
 
 A first placement put the AND beside the strobe's driver and loaded
-address bit 15's register output with a wire of 53 um. The router
+address bit 15's register output with a wire of 53 um. The router's
 session then read the decode at -30.3 ps (``tbl_valid[2]``), 35 ps
 worse than release 1.0. The buffers beside both drivers removed that
 loss.
