@@ -26,11 +26,13 @@ gds   = "build/eco/pd/svx_top/6_final.gds"
 [frozen]
 start  = "build/pd/svx_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a metal and spare-site patch of release 1.0's routed top; no cell of 1.0 may move"
+reason = "release 1.1 patches release 1.0's routed top with four new cells placed in fill and decap sites, so its base layers change where those sites were; no cell of 1.0 may move"
 
-# The patch adds an AND of the access start with address bit 15 and an
-# OR of that into the sequencer's refusal term, two gates, and needs no
-# buffer (specification, section 9.2).
+# The patch adds four cells (specification, section 9.2): a NOR2 that
+# forms the access start with address bit 15 from their low-active nets,
+# an OR2 that adds it to the sequencer's refusal term, and two BUFx4
+# buffers that take the new loads off the access strobe and off address
+# bit 15, both on the top's critical decode.
 [[goal]]
 figure = "cells_added"
 max    = 4
