@@ -106,13 +106,24 @@ access                        (specification, section 9.2). For a read or a
                               runs. From H+2 to H+8 the start is refused and
                               the access completes with OKAY. Later, both
                               complete, and BIST then overwrites the entry.
-                              Every other access to the window refuses a
-                              start on its H+2 only. No order ends with OKAY
-                              and wrong data from the access.
-BIST start and a write of     Not refused on the edge that takes the write,
-``CONTROL.run`` with 1        and BIST then runs with ``run`` set
-                              (specification, section 9.2). Software must
-                              not start BIST while it sets ``run``.
+                              No order ends with OKAY and wrong data from
+                              the access.
+BIST start and any other      A start on the edge that takes the access
+access                        (H+2) is refused, and the access completes as
+                              it would alone. Before H+2, BIST runs and the
+                              access is taken while BIST runs. After H+2,
+                              BIST runs unless the access set ``run``.
+BIST start and a write of     A start before H+2 runs BIST, and the write
+``CONTROL.run`` with 1        gets SLVERR while BIST runs, so ``run`` stays
+                              0. From H+2 on, the write completes with OKAY
+                              and the start is refused. BIST never runs
+                              with ``run`` set. Releases 1.0 and 1.1 let a
+                              start on H+2 run BIST with ``run`` set.
+BIST start and a busy         Every access refuses a start on its H+2, so a
+register port                 start may be refused while software polls
+                              (specification, section 9.2). The tester
+                              keeps the port quiet or confirms the start in
+                              ``MBIST_STATUS``.
 ``run`` set while BIST runs   SLVERR, ``run`` stays 0.
 core reset against traffic    Specification, section 8.2: work in flight is
                               discarded, open request events are closed by

@@ -579,7 +579,7 @@ Reset alone         Effect
 ==================  ========================================================
 ``rst_n``           Tracks, events and drains in flight are discarded.
                     Registers return to their reset values, so ``run`` is 0.
-                    Table contents are kept. Merge entries are dead
+                    Geometry and scattering tables are kept. Merge entries are dead
                     because the touched vectors are cleared. Each request
                     port with an event open sends one word with ``last``
                     and ``empty`` set and that event's tag before any new
@@ -591,12 +591,17 @@ Reset alone         Effect
                     is 1 or 2, else t1. A stream that has sent nothing
                     since the framing state was cleared drops as many
                     events as the other had opened. An AXI access in
-                    progress completes with SLVERR. A table write that
-                    the register file has taken is still written.
+                    progress completes with SLVERR. A geometry or
+                    scattering write that the register file has taken is
+                    still written. Configuration entries and the staged
+                    low half return to 0. BIST stops, its ``done``,
+                    ``fail`` and ``bist_rejected`` clear, and a start
+                    that arrives during the reset is dropped.
 ``axi_rst_n``       The AXI transaction in flight is dropped. The core, its
-                    registers and the framing state keep running. A table
-                    write that the register file has taken is still
-                    written, with no response.
+                    registers and the framing state keep running. An
+                    access that the register file has taken still has
+                    its effect (a write of ``CONTROL.run`` or of a table
+                    entry), with no response.
 ``trst_n``          The TAP goes to Test-Logic-Reset with IDCODE selected. A
                     running BIST continues.
 ==================  ========================================================
@@ -671,62 +676,82 @@ arrives at the sequencer on the third rising edge of clk after the
 rising edge of tck that leaves Update-DR, or on the fourth when the
 synchronizer's first stage misses that edge. A start that arrives while
 ``run`` is 1, while ``idle`` is 0, while BIST runs, while a table access
-is in progress or on the edge on which the register file takes an
-access to the table window is refused. A refused start sets
-``bist_rejected`` and has no other effect.
+is in progress or on the edge on which the register file takes any
+access is refused. A refused start sets ``bist_rejected`` and has no
+other effect.
 
 A table access in this section is a read, or a write of the high half,
 that section 7.3 allows. The edges of an access are counted on clk from
 the rising edge H of ``axi_clk`` at which its address handshake
 completes (ARVALID with ARREADY, or AWVALID and WVALID with AWREADY and
-WREADY), which is also a rising edge of clk. The register file takes the
-access on edge H+2. The access is in progress on edges H+3 to H+8, and
-its response is valid from edge H+10.
+WREADY), which is also a rising edge of clk. The register file takes
+every access on edge H+2. A table access is in progress on edges H+3 to
+H+8, and its response is valid from edge H+10.
 
-Every other access to the table window (address bit 15 set) that
-reaches the register file is also taken on edge H+2 and refuses a start
-arriving on that edge, but on no later edge. These are a write of the
-low half, which only stages its data, a read or write of an entry above
-8 of the configuration table, which answers at once, and an access that
-section 7.3 refuses. The sequencer decodes only address bit 15 on that
-edge, because the full table decode arrives too late in the clk period.
-A write with WSTRB other than 4'hF is refused by the AXI port at once
-(section 7.1), never reaches the register file and refuses no start.
+Every other access is answered on the edge that takes it. These are
+register reads and writes, a write of the low half of a table entry,
+which only stages its data, a read or write of an entry above 8 of the
+configuration table, and an access that the register file refuses with
+SLVERR (section 7.1). Each refuses a start that arrives on H+2, and no
+start on a later edge. The sequencer decodes no address on that edge.
+Release 1.1 decoded address bit 15 there, because the full table decode
+arrives too late in the clk period, and release 1.2 only rewires that
+gate. A write with WSTRB other than 4'hF is
+refused by the AXI port at once (section 7.1), never reaches the
+register file and refuses no start.
 
 The table below gives the result of a start by the edge on which it
 arrives, where nothing else refuses it.
 
-==============  =========================================================
-Start arrives   Result
-==============  =========================================================
-before H+2      BIST runs. The access is taken while BIST runs and is
-                refused with SLVERR (section 7.3). BIST runs for about
-                1,285 edges, and a start that arrives so early that BIST
-                has ended by H+2 leaves the access to complete with OKAY.
-H+2 to H+8      The start is refused and sets ``bist_rejected``. The
-                access completes with OKAY and reads or writes the
-                entry.
-after H+8       BIST runs. The access has already read or written the
-                entry, and completes with OKAY. BIST then overwrites the
-                geometry and scattering entries (section 7.3), and the
-                configuration entries are kept.
-==============  =========================================================
+==============  ======================================  ======================================
+Start arrives   Table access                            Other access
+==============  ======================================  ======================================
+before H+2      BIST runs. The access is taken while    BIST runs. The access is taken while
+                BIST runs and is refused with SLVERR    BIST runs. An access to the table
+                (section 7.3). BIST runs for about      window and a write of ``CONTROL.run``
+                1,285 edges, and a start that arrives   with 1 are refused with SLVERR and have
+                so early that BIST has ended by H+2     no effect. Any other access completes
+                leaves the access to complete with      as usual. As for a table access, this
+                OKAY.                                   holds while BIST still runs on H+2.
+H+2             The start is refused and sets           The start is refused and sets
+                ``bist_rejected``. The access           ``bist_rejected``. The access completes
+                completes with OKAY and reads or        as it would without the start.
+                writes the entry.
+H+3 to H+8      As on H+2.                              BIST runs, and the register file has
+                                                        already answered. After a write of
+                                                        ``CONTROL.run`` with 1 that completed
+                                                        with OKAY, ``run`` refuses the start.
+after H+8       BIST runs. The access has already       As on H+3 to H+8.
+                read or written the entry, and
+                completes with OKAY. BIST then
+                overwrites the geometry and
+                scattering entries (section 7.3),
+                and the configuration entries are
+                kept.
+==============  ======================================  ======================================
 
-Release 1.0 let a start that arrived on H+2 run, and the access then
-completed with OKAY while a read of the geometry or scattering table
-returned undefined data and a write to either was lost. Release 1.1
-refuses that start.
+Release 1.0 let a start that arrived on H+2 of any access run. A table
+access then completed with OKAY while a read of the geometry or
+scattering table returned undefined data and a write to either was
+lost. Release 1.1 refused that start for accesses to the table window
+only, so a start that arrived on the edge that took a write of
+``CONTROL.run`` with 1 still ran BIST with ``run`` set (design review,
+finding L6). Release 1.2 refuses a start on H+2 of every access, which
+closes that case.
 
-A start that arrives on the edge that takes a write of ``CONTROL.run``
-with 1 is not refused in either release, since the write sees BIST not
-yet running and the sequencer sees ``run`` still 0. BIST then runs with
-``run`` set (design review, finding L6). Software must not start BIST
-while it sets ``run``.
-
-Software cannot see the edge on which a start arrives. Every order of a
-start and an access has one of the results above, so software that
-starts BIST while it accesses the tables reads ``bist_rejected`` and the
-access responses to learn which result it got.
+The tester that starts BIST through the TAP cannot see the edge on
+which the start arrives. Every access that the register file takes
+refuses a start on one edge, so a start may be refused while the
+register port is in use. A ``STATUS`` poll at full rate, one read every
+10 clk edges, refuses about one start in ten. The tester keeps the
+register port quiet while it starts BIST, or confirms the start in
+``MBIST_STATUS`` (``running``, or ``done`` once BIST has ended) and
+starts again. A start refused on H+2 of a ``STATUS`` read does not show
+in that read, whose data was taken on H+2, and shows in the next one.
+``bist_rejected`` is sticky, so it cannot show whether a second start
+was refused too. Every order of a start and an access has one of the
+results above, and the access responses with ``bist_rejected`` tell
+which result a table access got.
 
 9.3 Scan
 --------
