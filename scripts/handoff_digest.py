@@ -77,6 +77,7 @@ def main():
     parser.add_argument("folder", type=Path, help="hand-off folder")
     parser.add_argument("--root", default="", help="checkout folder named in text files")
     parser.add_argument("--compare", type=Path, help="digest list to compare with")
+    parser.add_argument("--leave-out", default="", help="folder of the list not compared, such as ir_maps/")
     arguments = parser.parse_args()
 
     try:
@@ -89,6 +90,18 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
+
+    # A folder left out is named with the count of its listed files, and
+    # the rest must still be listed.
+    if arguments.leave_out:
+        prefix = arguments.leave_out.rstrip("/") + "/"
+        left = [name for name in wanted if name.startswith(prefix)]
+        if not left or len(left) == len(wanted):
+            print(f"FAIL: {prefix} holds {len(left)} of the {len(wanted)} listed files")
+            return 1
+        print(f"left out: {len(left)} listed files under {prefix}, not compared")
+        wanted = {name: value for name, value in wanted.items() if not name.startswith(prefix)}
+        digests = {name: value for name, value in digests.items() if not name.startswith(prefix)}
 
     differ = [name for name in sorted(set(wanted) | set(digests)) if wanted.get(name) != digests.get(name)]
     for name in differ:

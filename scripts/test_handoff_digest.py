@@ -62,3 +62,23 @@ def test_compare_fails_on_a_changed_file(tmp_path, capsys):
 def test_broken_gds_is_an_error():
     with pytest.raises(ValueError):
         handoff_digest.gds_without_dates(gds(21)[:-4])
+
+
+def test_leave_out_skips_one_folder(tmp_path, capsys):
+    folder = write_handoff(tmp_path / "a")
+    (folder / "maps").mkdir()
+    (folder / "maps" / "VDD.csv").write_text("0.1\n")
+    listing = tmp_path / "list"
+    listing.write_text("".join(f"{value}  {name}\n" for name, value in
+                               handoff_digest.folder_digests(folder, "/work/a").items()))
+    (folder / "maps" / "VDD.csv").unlink()
+    import sys
+    sys.argv = ["handoff_digest.py", str(folder), "--root", "/work/a", "--compare", str(listing)]
+    assert handoff_digest.main() == 1
+    sys.argv += ["--leave-out", "maps/"]
+    assert handoff_digest.main() == 0
+    assert "left out: 1 listed files under maps/" in capsys.readouterr().out
+
+    # a folder that the list does not hold is an error, not a pass
+    sys.argv[-1] = "nothing/"
+    assert handoff_digest.main() == 1
