@@ -515,12 +515,13 @@ $(TOP_VIEWS_DIR)/svx_top.%.sdc: $(TOP_VIEWS_IN)
 IR_MAP_INPUTS := --top-ir $(PROJECT_DIR)/build/signoff/svx_top/ir \
                  --engine-ir $(PROJECT_DIR)/build/signoff/svx_engine/ir \
                  --top-def $(TOP_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
-HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff
+HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff-1.0
 HANDOFF_FILES := $(TOP_GDS) $(TOP_VIEWS) $(CHECKS_DIR)/svx_top/6_final.v $(CHECKS_DIR)/svx_top/6_final.spef \
                  $(ENGINE_ROUTED_VIEWS) $(ENGINE_SDC_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
+# Release 1.0's hand-off; make handoff builds the newest release.
+.PHONY: handoff-1.0
+handoff-1.0: $(HANDOFF_FILES)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/svx_engine
 	cp $(TOP_GDS) $(HANDOFF_DIR)/svx_top.gds
 	cp $(TOP_VIEWS) $(HANDOFF_DIR)/
@@ -704,3 +705,172 @@ handoff-1.1: $(HANDOFF_ECO_FILES)
 	cp $(ENGINE_GDS) $(HANDOFF_ECO_DIR)/svx_engine/svx_engine.gds
 	-$(PYTHON) $(PROJECT_DIR)/scripts/ir_map.py $(IR_MAP_INPUTS_ECO) --out $(HANDOFF_ECO_DIR)/ir_maps
 	cd $(HANDOFF_ECO_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# ====================================================================
+# Release 1.2: metal-only change of release 1.1's routed top
+# ====================================================================
+
+ECO12_DIR      := $(PROJECT_DIR)/build/eco-1.2
+ECO12_SOURCE   := $(ECO12_DIR)/source
+ECO12_RELEASED := $(ECO12_DIR)/released
+ECO12_SYNTH    := $(ECO12_DIR)/synth/svx_top/svx_top.v
+ECO12_PD       := $(ECO12_DIR)/pd/svx_top
+ECO12_FINAL    := $(ECO12_PD)/6_final.odb $(ECO12_PD)/6_final.def $(ECO12_PD)/6_final.v
+ECO12_GDS      := $(ECO12_PD)/6_final.gds
+ECO12_CHECKS   := $(PROJECT_DIR)/build/checks_eco-1.2
+
+# The synthesized 1.2 RTL is the equivalence reference only. No cell of
+# it is placed.
+$(ECO12_SYNTH): $(ECO12_SOURCE)/.patched
+	@echo "synthesis of the 1.2 svx_top in $(@D)"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/in
+	@SYNTH_LIBERTY="$(strip $(LIBERTY))" $(GATESYN) $(ECO12_SOURCE)/tools/synth.tcl svx_top $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+$(ECO12_FINAL) &: $(ECO_PD)/6_final.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/metal_eco.tcl
+	@echo "top_metal_eco"
+	@mkdir -p $(LOG_DIR) $(ECO12_PD)
+	@RESULTS_DIR=$(ECO12_PD) ECO_START_DIR=$(ECO_PD) ENGINE_RESULTS_DIR=$(ENGINE_PD) FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_HOOKS=$(TOOLS_DIR)/layout_hooks.tcl \
+	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(FLOW_DIR)/top/metal_eco.tcl \
+	  > $(LOG_DIR)/top_metal_eco.log 2>&1 || { tail -n 20 $(LOG_DIR)/top_metal_eco.log; exit 1; }
+	@grep -E '^(timing [a-z]+, |rewire: |via removed: |via added: |spare: |router rule check |metal change: )' $(LOG_DIR)/top_metal_eco.log
+
+$(ECO12_GDS): $(ECO12_PD)/6_final.def $(ENGINE_GDS) $(ENGINE_ROUTED)/svx_engine.lef $(PROJECT_DIR)/scripts/top_gds.py
+	@echo "top_gds of the 1.2 top"
+	@mkdir -p $(LOG_DIR)
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(PROJECT_DIR)/scripts/top_gds.py --allow-empty 'fake.*' \
+	  --block $(ENGINE_ROUTED)/svx_engine.lef $(ENGINE_GDS) $< $@ \
+	  > $(LOG_DIR)/top_eco12_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/top_eco12_gds.log; exit 1; }
+
+.PHONY: synth-eco-1.2 eco-top-1.2 gds-eco-1.2
+synth-eco-1.2: $(ECO12_SYNTH)
+eco-top-1.2:   $(ECO12_FINAL)
+gds-eco-1.2:   $(ECO12_GDS)
+
+# --------------------------------------------------------------------
+# Bench runs of release 1.2
+# --------------------------------------------------------------------
+
+# The extended edge test must fail on release 1.1's RTL on exactly the
+# six register accesses whose start arrives on H+2, the write of
+# CONTROL.run with 1 among them, and pass on release 1.2's RTL.
+ECO12_LOG_1.1 := $(ECO12_DIR)/bench/bist_edges_1.1.log
+ECO12_L6_LINE := ERROR bist_edges: CONTROL write of run 1 start H+2: BIST started with run set, response OKAY
+
+.PHONY: eco-bench-1.1 eco-bench-1.2
+eco-bench-1.1: $(ECO12_RELEASED)/.patched
+	@mkdir -p $(ECO12_DIR)/bench
+	@cd $(ECO12_RELEASED) && $(POPPY) sim $(call ECO_SIM_FILES,$(ECO12_RELEASED)) \
+	  --top svx_tb --seed 1 --threads $(TOOL_THREADS) --timescale 1ns/1ps +test=bist_edges \
+	  > $(ECO12_LOG_1.1) 2>&1 || true
+	@grep -E 'bist_edges: [0-9]+ cases|ERROR bist_edges' $(ECO12_LOG_1.1) | cut -c1-200
+	@test "$$(grep -c 'ERROR bist_edges' $(ECO12_LOG_1.1))" = 6 \
+	  && test "$$(grep 'ERROR bist_edges' $(ECO12_LOG_1.1) | grep -vc 'start H+2:')" = 0 \
+	  && test "$$(grep 'ERROR bist_edges' $(ECO12_LOG_1.1) | grep -c 'engine')" = 0 \
+	  && grep -qF '$(ECO12_L6_LINE)' $(ECO12_LOG_1.1) \
+	  && grep -q '^BENCH FAIL' $(ECO12_LOG_1.1) \
+	  || { echo "FAIL: release 1.1's RTL did not fail on exactly the six register accesses with a start on H+2"; exit 1; }
+	@echo "PASS: release 1.1's RTL fails on the six register accesses with a start on H+2, CONTROL.run with 1 among them"
+
+eco-bench-1.2: $(ECO12_SOURCE)/.patched
+	@mkdir -p $(ECO12_DIR)/bench
+	@cd $(ECO12_SOURCE) && $(POPPY) sim $(call ECO_SIM_FILES,$(ECO12_SOURCE)) \
+	  --top svx_tb --seed 1 --threads $(TOOL_THREADS) --timescale 1ns/1ps +test=bist_edges \
+	  > $(ECO12_DIR)/bench/bist_edges_1.2.log 2>&1 || true
+	@grep -E 'bist_edges: [0-9]+ cases|ERROR' $(ECO12_DIR)/bench/bist_edges_1.2.log | cut -c1-200
+	@grep -q '^BENCH PASS' $(ECO12_DIR)/bench/bist_edges_1.2.log && ! grep -q '^BENCH FAIL' $(ECO12_DIR)/bench/bist_edges_1.2.log \
+	  || { echo "FAIL: the edge test fails on release 1.2's RTL"; exit 1; }
+	@echo "PASS: release 1.2's RTL passes the edge test"
+
+# --------------------------------------------------------------------
+# Project checks and views of the 1.2 top
+# --------------------------------------------------------------------
+
+define run_eco12_layout
+	@echo "$(2)"
+	@mkdir -p $(LOG_DIR)
+	@RESULTS_DIR=$(ECO12_PD) ENGINE_RESULTS_DIR=$(ENGINE_PD) FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_HOOKS=$(TOOLS_DIR)/layout_hooks.tcl \
+	  $(LAYPNR) -no_init -exit -threads $(LAYOUT_THREADS) $(1) > $(LOG_DIR)/$(2).log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+$(ECO12_CHECKS)/svx_top/6_final.v $(ECO12_CHECKS)/svx_top/6_final.spef &: $(ECO12_PD)/6_final.odb $(CHECK_SCRIPTS)/check_database_views.tcl
+	@mkdir -p $(@D)
+	@CHECK_DATABASE=$< CHECK_NETLIST=$(ECO12_CHECKS)/svx_top/6_final.v CHECK_SPEF=$(ECO12_CHECKS)/svx_top/6_final.spef \
+	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_database_views.tcl > $(@D)/views.log 2>&1 \
+	  || { tail -n 20 $(@D)/views.log; exit 1; }
+
+check-scan-1.2: $(ECO12_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_scan_shift.py $(ECO12_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST) --top svx_top \
+	  --clock tck --chains 36 --work $(ECO12_CHECKS)/scan_top --simulator "$(CHECK_GATE_SIMULATOR)"
+
+check-reset-1.2: $(ECO12_SOURCE)/.patched
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_reset_tb.sv --top check_reset_tb --rtl \
+	  --replace svx_register_file.sv=$(ECO12_SOURCE)/rtl/top/svx_register_file.sv \
+	  --name reset_top --work $(ECO12_CHECKS)/reset --simulator "$(CHECK_RTL_SIMULATOR)"
+
+check-bist-1.2: $(ECO12_CHECKS)/svx_top/6_final.v $(CHECK_ENGINE_NETLIST)
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_top_bist_tb.sv --top check_top_bist_tb \
+	  --netlist $(ECO12_CHECKS)/svx_top/6_final.v --netlist $(CHECK_ENGINE_NETLIST) \
+	  --name bist_top --work $(ECO12_CHECKS)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_top_bist_tb.sv --top check_top_bist_tb \
+	  --netlist $(ECO12_CHECKS)/svx_top/6_final.v --netlist $(CHECK_ENGINE_NETLIST) \
+	  --plusarg '+stuck_mem=g_engine[$(BIST_TOP_ENGINE)].u_engine.$(BIST_TOP_MACRO)' --plusarg +stuck_bit=9 \
+	  --plusarg +fail_engine=$(BIST_TOP_ENGINE) --expect-lines 1 'stuck at 0' \
+	  --name bist_top_stuck --work $(ECO12_CHECKS)/bist --simulator "$(CHECK_GATE_SIMULATOR)"
+
+check-skew-1.2: CHECKS_DIR := $(ECO12_CHECKS)
+check-skew-1.2: $(ECO12_CHECKS)/svx_top/6_final.spef
+	$(call run_skew_check,$(ECO12_PD)/6_final.odb,$(ECO12_CHECKS)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,slow,$(ENGINE_ROUTED)/svx_engine_slow.lib)
+	$(call run_skew_check,$(ECO12_PD)/6_final.odb,$(ECO12_CHECKS)/svx_top/6_final.spef,$(PROJECT_DIR)/constraints/svx_top.func.sdc,fast,$(ENGINE_ROUTED)/svx_engine_fast.lib)
+
+IR_MAP_INPUTS_1.2 := --top-ir $(PROJECT_DIR)/build/signoff/svx_top_metal_eco/ir \
+                     --engine-ir $(PROJECT_DIR)/build/signoff/svx_engine/ir \
+                     --top-def $(ECO12_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
+
+ECO12_VIEWS_DIR := $(ECO12_PD)/handoff
+ECO12_VIEWS     := $(ECO12_VIEWS_DIR)/svx_top.lef \
+                   $(foreach corner,$(TOP_CORNERS),$(ECO12_VIEWS_DIR)/svx_top_$(corner).lib) \
+                   $(foreach mode,$(TOP_MODES),$(ECO12_VIEWS_DIR)/svx_top.$(mode).sdc)
+ECO12_VIEWS_IN  := $(ECO12_PD)/6_final.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) \
+                   $(FLOW_DIR)/top/views.tcl
+
+$(ECO12_VIEWS): private export VIEWS_DIR = $(ECO12_VIEWS_DIR)
+$(ECO12_VIEWS_DIR)/svx_top.lef $(ECO12_VIEWS_DIR)/svx_top_slow.lib: private export VIEWS_CORNER = slow
+$(ECO12_VIEWS_DIR)/svx_top_typical.lib: private export VIEWS_CORNER = typical
+$(ECO12_VIEWS_DIR)/svx_top_fast.lib:    private export VIEWS_CORNER = fast
+$(ECO12_VIEWS_DIR)/svx_top.func.sdc:    private export VIEWS_SDC_MODE = func
+$(ECO12_VIEWS_DIR)/svx_top.shift.sdc:   private export VIEWS_SDC_MODE = shift
+$(ECO12_VIEWS_DIR)/svx_top.bist.sdc:    private export VIEWS_SDC_MODE = bist
+
+$(ECO12_VIEWS_DIR)/svx_top.lef $(ECO12_VIEWS_DIR)/svx_top_slow.lib &: $(ECO12_VIEWS_IN)
+	$(call run_eco12_layout,$(FLOW_DIR)/top/views.tcl,top_eco12_views_slow)
+
+$(ECO12_VIEWS_DIR)/svx_top_%.lib: $(ECO12_VIEWS_IN)
+	$(call run_eco12_layout,$(FLOW_DIR)/top/views.tcl,top_eco12_views_$*)
+
+$(ECO12_VIEWS_DIR)/svx_top.%.sdc: $(ECO12_VIEWS_IN)
+	$(call run_eco12_layout,$(FLOW_DIR)/top/views.tcl,top_eco12_sdc_$*)
+
+# Release 1.2 hands off the rewired top with release 1.0's engine.
+HANDOFF_12_DIR   := $(PROJECT_DIR)/build/handoff
+HANDOFF_12_FILES := $(ECO12_GDS) $(ECO12_VIEWS) $(ECO12_CHECKS)/svx_top/6_final.v $(ECO12_CHECKS)/svx_top/6_final.spef \
+                    $(ENGINE_ROUTED_VIEWS) $(ENGINE_SDC_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
+
+.PHONY: handoff
+handoff: $(HANDOFF_12_FILES)
+	@rm -rf $(HANDOFF_12_DIR) && mkdir -p $(HANDOFF_12_DIR)/svx_engine
+	cp $(ECO12_GDS) $(HANDOFF_12_DIR)/svx_top.gds
+	cp $(ECO12_VIEWS) $(HANDOFF_12_DIR)/
+	cp $(ECO12_CHECKS)/svx_top/6_final.v $(HANDOFF_12_DIR)/svx_top.v
+	cp $(ECO12_CHECKS)/svx_top/6_final.spef $(HANDOFF_12_DIR)/svx_top.spef
+	cp $(ENGINE_ROUTED_VIEWS) $(HANDOFF_12_DIR)/svx_engine/
+	cp $(ENGINE_SDC_VIEWS) $(HANDOFF_12_DIR)/svx_engine/
+	cp $(ENGINE_PD)/6_final.v $(HANDOFF_12_DIR)/svx_engine/svx_engine.v
+	cp $(CHECK_ENGINE_SPEF) $(HANDOFF_12_DIR)/svx_engine/svx_engine.spef
+	cp $(ENGINE_GDS) $(HANDOFF_12_DIR)/svx_engine/svx_engine.gds
+	-$(PYTHON) $(PROJECT_DIR)/scripts/ir_map.py $(IR_MAP_INPUTS_1.2) --out $(HANDOFF_12_DIR)/ir_maps
+	cd $(HANDOFF_12_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
