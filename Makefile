@@ -78,25 +78,41 @@ check-floorplan: place-engine
 # Reference model, bench with mutants and coverage, the engine's flow
 # through placement and routing, equivalence of its routed netlist,
 # constraint checks of both levels, the floorplan targets, and the edge
-# test of release 1.1 on the released and the patched RTL.
+# tests of releases 1.1 and 1.2, each on the RTL before and after it.
 .PHONY: ci
 ci: test-model test-scripts function check-floorplan route-engine equivalence-routed-engine early \
-    eco-bench-released eco-bench
-	@echo "ci: 9 passed, 0 failed"
+    eco-bench-released eco-bench eco-bench-1.1 eco-bench-1.2
+	@echo "ci: 11 passed, 0 failed"
 
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
-# Release 1.0 first, then the patched top of release 1.1 on the same
-# engine, each with its project checks and hand-off.
-.PHONY: signoff
-signoff: all eco
+# The newest release, 1.2, with its engine: both are built from the RTL
+# with releases 1.0 and 1.1 on the way, and signed off whole. The earlier
+# releases are held to their hand-off digests here, and their tops'
+# whole sign-off runs are make signoff-earlier.
+.PHONY: signoff signoff-earlier
+signoff: all eco eco-1.2
 	@status=0; \
 	$(SIGNOFF) run signoff/svx_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/svx_top_metal_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k project-checks-1.2 || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff-1.2 || status=1; \
+	$(MAKE) handoff-1.0 || status=1; \
+	$(MAKE) check-handoff-1.0 HANDOFF_LEAVE_OUT=ir_maps/ || status=1; \
+	$(MAKE) handoff-1.1 || status=1; \
+	$(MAKE) check-handoff-1.1 HANDOFF_LEAVE_OUT=ir_maps/ || status=1; \
+	exit $$status
+
+# Whole sign-off of release 1.0's and release 1.1's tops, each with its
+# project checks, and their hand-offs with the IR maps of those runs.
+signoff-earlier: all eco
+	@status=0; \
 	$(SIGNOFF) run signoff/svx_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-1.0 || status=1; \
 	$(MAKE) check-handoff-1.0 || status=1; \
 	$(SIGNOFF) run signoff/svx_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks-eco || status=1; \
@@ -208,10 +224,78 @@ check-ir-maps-eco:
 
 # The hand-off of release 1.0 must equal the one built at its release
 # commit, with the GDS dates and the checkout's path left out.
-.PHONY: check-handoff-1.0 check-handoff-1.1
+#
+# make signoff leaves the IR maps of releases 1.0 and 1.1 out, because
+# they come from those tops' whole sign-off runs, which make
+# signoff-earlier makes.
+HANDOFF_LEAVE_OUT ?=
+HANDOFF_DIGEST    = $(PYTHON) scripts/handoff_digest.py --root $(CURDIR) \
+                    $(if $(HANDOFF_LEAVE_OUT),--leave-out $(HANDOFF_LEAVE_OUT))
+
+.PHONY: check-handoff-1.0 check-handoff-1.1 check-handoff-1.2
 check-handoff-1.0:
-	$(PYTHON) scripts/handoff_digest.py build/handoff --root $(CURDIR) --compare runs/025_handoff_1.0.digest
+	$(HANDOFF_DIGEST) build/handoff-1.0 --compare runs/025_handoff_1.0.digest
 
 # Release 1.1's hand-off must equal the one of its release run (run 026).
 check-handoff-1.1:
-	$(PYTHON) scripts/handoff_digest.py build/handoff-1.1 --root $(CURDIR) --compare runs/026_handoff_1.1.digest
+	$(HANDOFF_DIGEST) build/handoff-1.1 --compare runs/026_handoff_1.1.digest
+
+# Release 1.2's hand-off must equal the one of its release run (run 027).
+check-handoff-1.2:
+	$(HANDOFF_DIGEST) build/handoff --compare runs/027_handoff_1.2.digest
+
+# ====================================================================
+# Release 1.2: metal-only change of release 1.1's top
+# ====================================================================
+
+# Release 1.1's patches and then release 1.2's go onto a copy.
+$(ECO12_SOURCE)/.patched: eco/rtl.patch eco/bench.patch eco/rtl-1.2.patch eco/bench-1.2.patch $(ECO_COPIED)
+	@rm -rf $(ECO12_SOURCE) && mkdir -p $(ECO12_SOURCE)/tools
+	@cp -r rtl tb models constraints $(ECO12_SOURCE)/ && cp tools/synth.tcl $(ECO12_SOURCE)/tools/
+	@cd $(ECO12_SOURCE) && for patch in rtl bench rtl-1.2 bench-1.2; do \
+	  patch -s -p1 < $(CURDIR)/eco/$$patch.patch || exit 1; done
+	@touch $@
+
+# Release 1.1's RTL with release 1.2's bench, for the failing run
+$(ECO12_RELEASED)/.patched: eco/rtl.patch eco/bench.patch eco/bench-1.2.patch $(ECO_COPIED)
+	@rm -rf $(ECO12_RELEASED) && mkdir -p $(ECO12_RELEASED)
+	@cp -r rtl tb models $(ECO12_RELEASED)/
+	@cd $(ECO12_RELEASED) && for patch in rtl bench bench-1.2; do \
+	  patch -s -p1 < $(CURDIR)/eco/$$patch.patch || exit 1; done
+	@touch $@
+
+$(ECO12_DIR)/design.json: design.json $(ECO12_SOURCE)/.patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py design.json build/eco-1.2/source > $@
+
+.PHONY: eco-1.2
+eco-1.2: $(ECO12_DIR)/design.json $(ECO12_SYNTH) $(ECO12_GDS)
+
+# --------------------------------------------------------------------
+# Project checks on the 1.2 top
+# --------------------------------------------------------------------
+
+ECO12_TOP_NETLIST := $(ECO12_CHECKS)/svx_top/6_final.v
+
+.PHONY: project-checks-1.2 check-scan-1.2 check-reset-1.2 check-bist-1.2 check-vt-1.2 check-skew-1.2 \
+        check-flat-timing-1.2 check-ir-maps-1.2 check-masks-1.2
+project-checks-1.2: check-scan-1.2 check-reset-1.2 check-bist-1.2 check-vt-1.2 check-skew-1.2 \
+                    check-flat-timing-1.2 check-ir-maps-1.2 check-masks-1.2
+
+# Only the V1 mask may differ from release 1.1's.
+check-masks-1.2: $(ECO_GDS) $(ECO12_GDS)
+	@mkdir -p $(ECO12_CHECKS)
+	@$(PYTHON) scripts/mask_changes.py $(ECO_GDS) $(ECO12_GDS) > $(ECO12_CHECKS)/masks.txt \
+	  || { cat $(ECO12_CHECKS)/masks.txt; exit 1; }
+	@grep -Ev ': unchanged$$' $(ECO12_CHECKS)/masks.txt
+	@grep -qx 'masks changed: V1' $(ECO12_CHECKS)/masks.txt \
+	  || { echo "FAIL: masks other than V1 differ from release 1.1"; exit 1; }
+	@echo "PASS: only the V1 mask differs from release 1.1"
+
+check-vt-1.2: $(ECO12_TOP_NETLIST)
+	$(PYTHON) scripts/check_vt_share.py $(ECO12_TOP_NETLIST) --top svx_top --limit $(SLVT_LIMIT)
+
+check-flat-timing-1.2:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=svx_top_metal_eco CHECKS_DIR=$(ECO12_CHECKS)
+
+check-ir-maps-1.2:
+	$(PYTHON) scripts/ir_map.py $(IR_MAP_INPUTS_1.2) --out $(ECO12_CHECKS)/ir_maps

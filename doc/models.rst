@@ -458,15 +458,19 @@ The model decides the following points:
 5.3 Tests
 ---------
 
-``test_svx_model.py`` holds 28 cases. In 23 of them the expected values
+``test_svx_model.py`` holds 30 cases. In 23 of them the expected values
 were worked out by hand from the formulas. There is at least one case
 for each formula, and cases for the merge union, an empty event, a
 shared and an unshared track, the drain order, the last and empty
 words, event order with a discarded word, and a tag mismatch. The other
-five cover a BIST start against a table access (the arrival edge after
-the start's synchronizer, the result on every edge from H to H+10 of
-release 1.1, and the refusal on H+2 alone by other accesses to the table
-window, as in the specification, section 9.2). The run takes 0.2 s. Each of
+seven cover a BIST start against an access as release 1.2 gives it in
+the specification, section 9.2: the arrival edge after the start's
+synchronizer, the result on every edge from H to H+10 for a table
+access and for each other kind of access (the start, the access's
+response and ``run`` after it), and the refusal on H+2 alone by every
+access that is answered at once. Changing the row of the write of
+``run`` 1 to release 1.1's result makes one case fail. The run takes
+0.2 s. Each of
 twelve deliberate changes to the model (floor against truncation, the
 saturation of ``cbin``, the rounding of ``zspan/2``, the module order,
 the last flag, the sharing bound and others) made at least one case

@@ -210,57 +210,85 @@ The copy's run fails on every attempt.
 2.3 BIST start on every edge of an access
 -----------------------------------------
 
-Release 1.1 adds an edge test to the bench, as a patch in ``eco/`` that
-make applies to a copy of the bench. It runs alone as ``test=bist_edges`` and at the end of ``test=tap``, so the
-sign-off's twelve runs cover it on the RTL and on both netlists. The
-release 1.0 bench itself is unchanged.
+Release 1.1 added an edge test to the bench, and release 1.2 extends it
+to every kind of access that the register file takes. Both are patches
+in ``eco/`` that make applies, 1.1's first, to a copy of the bench. The
+test runs alone as ``test=bist_edges`` and at the end of ``test=tap``,
+so the sign-off's twelve runs cover it on the RTL and on both netlists.
+The release 1.0 bench itself is unchanged.
 
-The test places one TAP start against one table access for every
-combination of the cases below, 88 in all.
+The test of release 1.2 places one TAP start against one access for
+each case below, 80 in all. Engine 1 takes the geometry table and
+engine 6 the scattering table. The sweep from H to H+10 is kept for the
+two kinds that release 1.1 placed, and the new kinds take the edges
+that decide them.
 
-=================  ==========================================
-Case               Values
-=================  ==========================================
-engine             1 and 6
-table              geometry and scattering
-access             read of the low half, write of the high half
-arrival edge       H to H+10
-=================  ==========================================
+=================================================  ==========  =====
+Access                                             Arrival     Cases
+=================================================  ==========  =====
+read of the low half, engines 1 and 6              H to H+10   22
+write of the high half, engines 1 and 6            H to H+10   22
+write of the low half, engines 1 and 6             H+1 to H+3  6
+configuration entry above 8, read on engine 1,     H+1 to H+3  6
+write on engine 6
+table 3, write on engine 1, read on engine 6       H+1 to H+3  6
+``STATUS`` read, ``CONTROL`` write of ``run`` 1    H+1 to H+3  18
+and of ``run`` 0, ``MARGIN`` write, ``ID`` write,
+read of the unmapped offset 0x0024
+=================================================  ==========  =====
 
-Each case begins with a core reset, which clears ``bist_rejected``, and
-loads the entry with both halves. The scan of the MBIST register starts
-on a tck edge whose Update-DR edge falls between a quarter and three
-quarters of a clk period after a clk edge, so the synchronizer cannot
-miss its first edge, and whose first clk edge S has the parity that
-puts H on an ``axi_clk`` edge. The access is presented on the clk
-falling edge before H-4. The bench then measures S-H from its own view
-of the handshake and of the tck and clk edges, without probes into the
-design, and fails the case unless the start arrives on the target edge
-S+2. It checks the response, the read data, ``STATUS.bist_running``
-and ``bist_rejected``, the ``BIST`` register and both halves of the
-entry against the outcome of the specification's table (section 9.2),
-which the model package gives. After a BIST run the tables hold 0, so
-a write on H+9 or H+10, done before BIST, and the absence of a write
-refused on H or H+1 cannot be seen. Reads are checked on every edge.
+Each case begins with a core reset, which clears ``bist_rejected`` and
+ends a BIST left running by the case before, and loads the entry with
+both halves. The scan of the MBIST register starts on a tck edge whose
+Update-DR edge falls between a quarter and three quarters of a clk
+period after a clk edge, so the synchronizer cannot miss its first
+edge, and whose first clk edge S has the parity that puts H on an
+``axi_clk`` edge. The access is presented on the clk falling edge
+before H-4. The bench then measures S-H from its own view of the
+handshake and of the tck and clk edges, without probes into the design,
+and fails the case unless the start arrives on the target edge S+2.
 
-The table below gives the test on the release 1.0 RTL and on the
-patched RTL (run 025).
+It checks the response, the read data, ``STATUS.bist_running`` and
+``bist_rejected``, that BIST never runs with ``run`` set, and the entry
+or register written, against the outcome that the model package gives
+for the kind of access (specification, section 9.2). A write of the low
+half is followed, after BIST, by a write of the high half, and the
+whole entry is read, so that the staged half is seen. Where the access
+reads or writes an entry, BIST runs to its end and the ``BIST`` register
+is checked. After a run the tables hold 0, so a write on H+9 or H+10,
+done before BIST, and the absence of a write refused on H or H+1 cannot
+be seen. Where it does not, the next case's core reset ends BIST, and
+the case checks that BIST started but not its result.
 
-===========  =======  ======  ========  ========  ============================
-RTL          Cases    Placed  Differ    BIST      Failing cases
-                                        runs
-===========  =======  ======  ========  ========  ============================
-release 1.0  88       88      8         40        every start on H+2: BIST
-                                                  started, access OKAY, read 0
-                                                  or write lost
-patched      88       88      0         32        none
-===========  =======  ======  ========  ========  ============================
+The table below gives the test of release 1.2 on the RTL of each
+release (runs 025 and 027).
 
-On the patched RTL the eight attempts of section 2.2 show 3 starts and
-5 refusals, since starts on H+2 are now refused. Other accesses to the
-table window also refuse a start on their H+2 (a write of the low half,
-a configuration entry above 8, a refused access), which the test does
-not place.
+===========  =====  ======  ======  ======  ==================================
+RTL          Cases  Placed  Differ  BIST    Failing cases
+                                    runs
+===========  =====  ======  ======  ======  ==================================
+release 1.0  80     80      16      n/a     every start on H+2 (scratch run)
+release 1.1  80     80      6       45      the six register accesses with a
+                                            start on H+2, among them the write
+                                            of ``CONTROL.run`` with 1 (BIST
+                                            started with ``run`` set)
+release 1.2  80     80      0       39      none
+===========  =====  ======  ======  ======  ==================================
+
+The test of release 1.1 (88 cases of reads and high-half writes on both
+tables of both engines, H to H+10) failed on release 1.0 on the eight
+starts on H+2 and passed on release 1.1 (run 025). The run on the 1.0
+RTL above was made outside make, and so were two RTL mutants: with
+``table_wait`` taken out of ``table_busy`` the test fails on 16 cases
+from H+3 to H+6, and with ``run`` taken out of the sequencer's refusal
+on the write of ``run`` 1 at H+3.
+
+The test does not place a start that the synchronizer's first stage
+misses (S+3), a write with WSTRB other than 4'hF, which never reaches
+the register file, or a write of ``LATENCY``, and it places the new
+kinds on H+1 to H+3 only and the H to H+10 sweep on one table of each
+engine. The check that BIST never runs with ``run`` set is one read of
+``STATUS`` after the access, not a monitor.
 
 2.4 Range ends
 --------------

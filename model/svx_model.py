@@ -495,14 +495,35 @@ class RoadExtender:
 # Memory BIST start
 # ====================================================================
 
-# Edges are rising edges of clk. A table access is counted from the
-# axi_clk edge that completes its address handshake.
+# Edges are rising edges of clk. An access is counted from the axi_clk
+# edge that completes its address handshake.
 ACCESS_TAKEN = 2
 ACCESS_ANSWERED = 8
 START_DELAY = 2
 
 ACCESS_NORMAL = "normal"
 ACCESS_REFUSED = "refused"
+
+# kinds of access that reach the register file
+TABLE_READ = "table read"
+TABLE_WRITE_HIGH = "table write of the high half"
+TABLE_WRITE_LOW = "table write of the low half"
+TABLE_ABSENT = "absent configuration entry"
+TABLE_UNMAPPED = "unmapped table"
+REGISTER_READ = "register read"
+RUN_WRITE_SET = "write of run with 1"
+RUN_WRITE_CLEAR = "write of run with 0"
+REGISTER_WRITE = "write of a writable register"
+READ_ONLY_WRITE = "write of a read-only register"
+REGISTER_UNMAPPED = "unmapped register"
+
+ACCESS_KINDS = (TABLE_READ, TABLE_WRITE_HIGH, TABLE_WRITE_LOW, TABLE_ABSENT, TABLE_UNMAPPED,
+                REGISTER_READ, RUN_WRITE_SET, RUN_WRITE_CLEAR, REGISTER_WRITE, READ_ONLY_WRITE,
+                REGISTER_UNMAPPED)
+TABLE_KINDS = (TABLE_READ, TABLE_WRITE_HIGH)
+WINDOW_KINDS = (TABLE_READ, TABLE_WRITE_HIGH, TABLE_WRITE_LOW, TABLE_ABSENT, TABLE_UNMAPPED)
+ALWAYS_REFUSED = (TABLE_UNMAPPED, READ_ONLY_WRITE, REGISTER_UNMAPPED)
+REFUSED_WHILE_RUNNING = WINDOW_KINDS + (RUN_WRITE_SET,)
 
 
 def start_arrival(first_edge: int, missed: bool = False) -> int:
@@ -522,22 +543,45 @@ class BistStart:
     rejected: bool
 
 
-# handshakes are table accesses. Other accesses to the table window (a
-# write of the low half, an absent configuration entry or a refused
-# access) hold off a start only on the edge that takes them.
+# handshakes are table accesses, which hold off a start from the edge
+# that takes them until they are answered. Every other access, in the
+# table window or the registers, holds it off on the edge that takes it
+# alone.
 def bist_start(edge: int, run: bool, idle: bool, running: bool,
                handshakes: Sequence[int] = (),
-               window_handshakes: Sequence[int] = ()) -> BistStart:
+               window_handshakes: Sequence[int] = (),
+               register_handshakes: Sequence[int] = ()) -> BistStart:
     busy = any(access_in_progress(handshake, edge) for handshake in handshakes)
-    taken = any(edge == handshake + ACCESS_TAKEN for handshake in window_handshakes)
+    others = tuple(window_handshakes) + tuple(register_handshakes)
+    taken = any(edge == handshake + ACCESS_TAKEN for handshake in others)
     refused = run or not idle or running or busy or taken
     return BistStart(started=not refused, rejected=refused)
 
 
-def table_access(handshake: int, start_edge: Optional[int]) -> str:
-    # An allowed access beside the one start near it, which nothing else
-    # refuses. BIST outlasts any access, so a start before the access is
+def access_result(kind: str, handshake: int, start_edge: Optional[int]) -> str:
+    # An access beside the one start near it, in a core that is idle with
+    # run at 0. BIST outlasts any access, so a start before the access is
     # taken still runs when it is.
-    if start_edge is not None and start_edge < handshake + ACCESS_TAKEN:
+    running = start_edge is not None and start_edge < handshake + ACCESS_TAKEN
+    if kind in ALWAYS_REFUSED or (running and kind in REFUSED_WHILE_RUNNING):
         return ACCESS_REFUSED
     return ACCESS_NORMAL
+
+
+def table_access(handshake: int, start_edge: Optional[int]) -> str:
+    return access_result(TABLE_READ, handshake, start_edge)
+
+
+def run_after(kind: str, handshake: int, start_edge: Optional[int]) -> bool:
+    return kind == RUN_WRITE_SET and access_result(kind, handshake, start_edge) == ACCESS_NORMAL
+
+
+def start_beside_access(kind: str, handshake: int, edge: int) -> BistStart:
+    # A write of run with 1 takes effect on the edge that takes it, so
+    # every start after that edge sees run set.
+    run = run_after(kind, handshake, edge) and edge > handshake + ACCESS_TAKEN
+    if kind in TABLE_KINDS:
+        return bist_start(edge, run, True, False, handshakes=[handshake])
+    if kind in WINDOW_KINDS:
+        return bist_start(edge, run, True, False, window_handshakes=[handshake])
+    return bist_start(edge, run, True, False, register_handshakes=[handshake])

@@ -332,6 +332,21 @@ ARRIVALS = range(40, 51)
 STARTS = "SSRRRRRRRSS"
 ACCESSES = "XXNNNNNNNNN"
 
+# The same for every kind of access, with CONTROL.run after the access.
+KIND_OUTCOMES = {
+    model.TABLE_READ:        ("SSRRRRRRRSS", "XXNNNNNNNNN", "00000000000"),
+    model.TABLE_WRITE_HIGH:  ("SSRRRRRRRSS", "XXNNNNNNNNN", "00000000000"),
+    model.TABLE_WRITE_LOW:   ("SSRSSSSSSSS", "XXNNNNNNNNN", "00000000000"),
+    model.TABLE_ABSENT:      ("SSRSSSSSSSS", "XXNNNNNNNNN", "00000000000"),
+    model.TABLE_UNMAPPED:    ("SSRSSSSSSSS", "XXXXXXXXXXX", "00000000000"),
+    model.REGISTER_READ:     ("SSRSSSSSSSS", "NNNNNNNNNNN", "00000000000"),
+    model.RUN_WRITE_SET:     ("SSRRRRRRRRR", "XXNNNNNNNNN", "00111111111"),
+    model.RUN_WRITE_CLEAR:   ("SSRSSSSSSSS", "NNNNNNNNNNN", "00000000000"),
+    model.REGISTER_WRITE:    ("SSRSSSSSSSS", "NNNNNNNNNNN", "00000000000"),
+    model.READ_ONLY_WRITE:   ("SSRSSSSSSSS", "XXXXXXXXXXX", "00000000000"),
+    model.REGISTER_UNMAPPED: ("SSRSSSSSSSS", "XXXXXXXXXXX", "00000000000"),
+}
+
 
 def test_bist_start_during_table_access():
     for edge, outcome in zip(ARRIVALS, STARTS):
@@ -345,10 +360,11 @@ def test_bist_start_during_table_access():
             assert model.bist_start(edge, False, True, False, [40]).rejected
 
 
-def test_bist_start_beside_other_window_access():
+def test_bist_start_beside_other_access():
     for edge in ARRIVALS:
         want = model.BistStart(started=edge != 42, rejected=edge == 42)
         assert model.bist_start(edge, False, True, False, window_handshakes=[40]) == want
+        assert model.bist_start(edge, False, True, False, register_handshakes=[40]) == want
 
 
 def test_table_access_beside_a_start():
@@ -356,3 +372,21 @@ def test_table_access_beside_a_start():
     for edge, outcome in zip(ARRIVALS, ACCESSES):
         want = model.ACCESS_REFUSED if outcome == "X" else model.ACCESS_NORMAL
         assert model.table_access(40, edge) == want
+
+
+def test_bist_start_beside_each_kind_of_access():
+    assert sorted(KIND_OUTCOMES) == sorted(model.ACCESS_KINDS)
+    for kind, (starts, accesses, runs) in KIND_OUTCOMES.items():
+        for edge, start, access, run in zip(ARRIVALS, starts, accesses, runs):
+            want = model.BistStart(started=start == "S", rejected=start == "R")
+            assert model.start_beside_access(kind, 40, edge) == want, (kind, edge)
+            want = model.ACCESS_REFUSED if access == "X" else model.ACCESS_NORMAL
+            assert model.access_result(kind, 40, edge) == want, (kind, edge)
+            assert model.run_after(kind, 40, edge) == (run == "1"), (kind, edge)
+
+
+def test_access_with_no_start():
+    for kind in model.ACCESS_KINDS:
+        want = model.ACCESS_REFUSED if kind in model.ALWAYS_REFUSED else model.ACCESS_NORMAL
+        assert model.access_result(kind, 40, None) == want
+    assert model.run_after(model.RUN_WRITE_SET, 40, None)
