@@ -270,6 +270,12 @@ $(ECO12_DIR)/design.json: design.json $(ECO12_SOURCE)/.patched scripts/eco_desig
 .PHONY: eco-1.2
 eco-1.2: $(ECO12_DIR)/design.json $(ECO12_SYNTH) $(ECO12_GDS)
 
+# M1, V1 and M2 at pin B of eco_window_nor in releases 1.1 and 1.2
+.PHONY: picture-change-1.2
+picture-change-1.2: $(ECO_GDS) $(ECO12_GDS) scripts/change_picture.py
+	$(PYTHON) scripts/change_picture.py $(ECO_GDS) $(ECO12_GDS) doc/images/svx_top_change_1_2.png \
+	  --center 99.72 84.64 --span 0.5
+
 # --------------------------------------------------------------------
 # Project checks on the 1.2 top
 # --------------------------------------------------------------------
