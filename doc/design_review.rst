@@ -192,15 +192,14 @@ H, H+2 and H+4. The points below were raised.
 ====  ===================================  ===================================  =========================
 No.   Failing case                         Outcome                              Covered by
 ====  ===================================  ===================================  =========================
-L6    A write of ``CONTROL.run`` with 1    Serious and open. The write sees     specification, section
-      taken on H+2 beside a start that     BIST not yet running and the         9.2; interface
-      arrives on H+2: the write gets OKAY  sequencer sees ``run`` still 0.      specification, section 3
-      and BIST runs with ``run`` set       Release 1.0 behaves the same. The
-      (simulated).                         fix, a further term ``start &
-                                           reg_write`` in ``table_busy``,
-                                           needs another ECO and was not
-                                           timed. Software must not start
-                                           BIST while it sets ``run``.
+L6    A write of ``CONTROL.run`` with 1    Serious. Open in releases 1.0 and    bench ``test=bist_edges``
+      taken on H+2 beside a start that     1.1, closed in release 1.2 by a      and ``test=tap`` of release
+      arrives on H+2: the write gets OKAY  metal-only change of 1.1's routed    1.2; ``make eco-bench-1.1``
+      and BIST runs with ``run`` set       top. Every access taken on H+2 now   fails on this case and
+      (simulated).                         refuses the start (specification,    ``make eco-bench-1.2``
+                                           section 9.2), so the write           passes; run 027
+                                           completes with OKAY and BIST does
+                                           not run.
 L7    The interface row promised the       The row now covers a read or a       interface specification,
       H+2 to H+8 refusal for every window  high-half write that the window      section 3
       access, but a low-half write, an     allows, and says that other window
@@ -223,5 +222,56 @@ L11   A table write taken before an AXI    Stated in the reset table of         
       response, and one taken before a     test it.
       core reset is written while the
       response is SLVERR (simulated).
+====  ===================================  ===================================  =========================
+
+6 Review of the release 1.2 change
+==================================
+
+The change of release 1.2 (specification, section 9.2, and the RTL
+patch ``eco/rtl-1.2.patch``) was worked through by a reader who had no
+part in it and was given the requirements, the specification, the
+interface specification and the RTL with both patches, but not the
+testbench. The reader simulated 23 kinds of access against starts
+arriving on every edge from H-2 to H+11 (322 cases) with a testbench of
+the reader's own, back-to-back accesses, AXI and core resets around the
+access, and a start through the TAP on H+1 to H+3 of a ``STATUS`` read.
+Every case matched section 9.2 and the interface rows, and BIST never
+ran with ``run`` set. The points below were raised. None is serious.
+
+====  ===================================  ===================================  =========================
+No.   Failing case                         Outcome                              Covered by
+====  ===================================  ===================================  =========================
+L12   A ``STATUS`` poll at full rate now   Stated in section 9.2 and the        bench ``test=bist_edges``
+      refuses about one start in ten       interface rows: the tester keeps     (``STATUS`` read, start on
+      (simulated). Releases 1.0 and 1.1    the register port quiet or confirms  H+2 refused)
+      refused none there.                  the start in ``MBIST_STATUS``.
+L13   A start refused on H+2 of a          Stated in section 9.2. The bench     bench ``test=bist_edges``
+      ``STATUS`` read does not show in     checks the read's data on H+2 and    (``STATUS`` read, data and
+      that read, and the sticky flag       ``bist_rejected`` after it. A        flag); the second read is
+      cannot show a second refusal         second read on H+2 of a refusal is   not placed
+      (simulated).                         not placed.
+L14   Wording: the interface row of        Both documents now say that the      specification, section
+      ``run`` 1 gave SLVERR before H+2     SLVERR before H+2 holds while BIST   9.2; interface
+      without the condition that BIST      still runs, that the register file   specification, section 3
+      still runs; "the access has          has answered by H+3, and why no
+      already completed" on H+3; the       address is decoded.
+      reason for decoding no address
+      (reasoned and simulated).
+L15   A core reset near H can keep the     The reset table of section 8.2 now   specification, section
+      register file from taking an         says that a core reset stops BIST,   8.2; the bench's cases rely
+      access, and a start that arrives     clears ``done``, ``fail`` and        on the core reset ending
+      during a core reset is dropped       ``bist_rejected`` and drops a start  BIST; the dropped start is
+      with no trace. Release 1.0 behaves   that arrives during it.              not tested
+      the same (simulated).
+L16   A core reset clears configuration    Section 8.2 now says that only the   specification, section
+      entries and the staged low half,     geometry and scattering tables are   8.2; not tested
+      while section 8.2 said that table    kept and a taken write of them is
+      contents are kept (simulated,        still made.
+      release 1.0 too).
+L17   An AXI reset after the handshake     Section 8.2 now says that an access  specification, section
+      still lets the register file take    that the register file has taken     8.2; not tested
+      the access, so a write of ``run``    has its effect, with no response.
+      takes effect with no response
+      (simulated, release 1.0 too).
 ====  ===================================  ===================================  =========================
 

@@ -48,3 +48,20 @@ svx_top_eco,synth_cells,9548
 svx_top_eco,timed_endpoints,23559
 svx_top_eco,tracks_per_engine_cycle,0.25
 svx_top_eco,wire_length_um,453651
+svx_top_metal_eco,bench_engines,8
+svx_top_metal_eco,bench_latency_cycles,13
+svx_top_metal_eco,bench_tracks_per_cycle,2
+svx_top_metal_eco,cell_area_um2,2845.21
+svx_top_metal_eco,core_area_um2,83223.4
+svx_top_metal_eco,die_area_um2,83862.6
+svx_top_metal_eco,excepted_endpoints,772
+svx_top_metal_eco,exceptions,14
+svx_top_metal_eco,hold_slack_ns,0.006147
+svx_top_metal_eco,max_delays_ns,0.941176
+svx_top_metal_eco,period_ns,0.941176
+svx_top_metal_eco,power_mw,10.6446
+svx_top_metal_eco,setup_slack_ns,0.024639
+svx_top_metal_eco,synth_cells,9491
+svx_top_metal_eco,timed_endpoints,23559
+svx_top_metal_eco,tracks_per_engine_cycle,0.25
+svx_top_metal_eco,wire_length_um,453651
