@@ -59,7 +59,7 @@ svx_top_metal_eco,exceptions,14
 svx_top_metal_eco,hold_slack_ns,0.006147
 svx_top_metal_eco,max_delays_ns,0.941176
 svx_top_metal_eco,period_ns,0.941176
-svx_top_metal_eco,power_mw,10.6446
+svx_top_metal_eco,power_mw,188.981
 svx_top_metal_eco,setup_slack_ns,0.024639
 svx_top_metal_eco,synth_cells,9491
 svx_top_metal_eco,timed_endpoints,23559
