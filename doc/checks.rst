@@ -794,10 +794,9 @@ prints that the edge test fails.
 12.3 Release 1.0 hand-off
 -------------------------
 
-``make check-handoff-1.0`` compares the hand-off that ``make handoff``
-builds for release 1.0 with the digest list of the one built at the
-release commit e8b2762 (``runs/025_handoff_1.0.digest``), and ``make
-signoff`` runs it after the hand-off. ``handoff_digest.py`` takes a
+``make check-handoff-1.0`` compares the hand-off that ``make
+handoff-1.0`` builds for release 1.0 with the digest list of the one
+built at the release commit e8b2762 (``runs/025_handoff_1.0.digest``). ``handoff_digest.py`` takes a
 checksum of every file, with two things left out. A GDS file carries
 the time of its writing in the dates of its library and of each
 structure, which are set to zero. The IR map text files name the
@@ -808,3 +807,83 @@ The check passed on this checkout and on the fresh clone of run 026.
 With one digest of the list changed it failed with ``1 of 25 files
 differ``, and its tests cover a changed geometry byte, a changed text
 file and a GDS file cut short.
+
+13 Release 1.2
+==============
+
+13.1 Checks of the 1.2 top
+--------------------------
+
+Release 1.2 changes release 1.1's routed top by one via (run 027). The
+checks of sections 3 to 9 run again on the 1.2 database with release
+1.0's engine and write to ``build/checks_eco-1.2/``. ``make
+project-checks-1.2`` runs them all, with the targets
+``check-scan-1.2``, ``check-reset-1.2``, ``check-bist-1.2``,
+``check-vt-1.2``, ``check-skew-1.2``, ``check-flat-timing-1.2`` and
+``check-ir-maps-1.2``, and the mask comparison below. The reset check
+simulates the RTL with the 1.2 register file in place of the released
+one. Each passed in the release run with the results below.
+
+=========================  ==============================================
+Check                      Result
+=========================  ==============================================
+scan shift                 36 chains, lengths 621 to 665, 23,770 scan
+                           flops
+reset                      318 samples, no control output unknown
+BIST                       clean, and engine 5's ``u_bank1`` stuck bit
+                           reported as fail 0x20
+SLVT share                 9.2% of 23,117 cells
+clock tree                 every port register within 41.0 ps (SS) and
+                           31.8 ps (FF) of the mean, limit 47.1 ps
+flat timing                SS +25.0 / +23.7 ps, FF +298.2 / +8.3 ps
+                           (setup / hold)
+IR maps                    VDD 1.84%, VSS 1.92% at 1.25 times peak power
+masks                      V1 alone differs from release 1.1
+=========================  ==============================================
+
+13.2 Mask comparison
+--------------------
+
+``check-masks-1.2`` runs ``mask_changes.py`` on the GDS of releases 1.1
+and 1.2 and passes only when V1 is the one mask layer that differs. The
+script compares the cells other than the top shape by shape, the top's
+instances by cell and placement and its own shapes layer by layer.
+Around each difference it flattens both layouts on every layer over a
+window 1 um wider and compares the merged geometry, so that a via whose
+enclosures lie inside metal that stays counts on its cut layer alone.
+It exits nonzero when a file cannot be read or the top cell is missing.
+Its tests build small layouts with a via moved inside both metals (V1
+alone changes), a via moved off the M1 strip (M1 and V1) and none
+moved. On the first version of the 1.2 stage, which left the removed
+via's M2 enclosure out, it named M2 as well (0.00009 um2), and the
+target failed.
+
+13.3 Edge test on both RTLs
+---------------------------
+
+``make eco-bench-1.1`` runs release 1.2's edge test (verification
+document, section 2.3) on release 1.1's RTL and passes only when the
+bench fails on exactly six cases, each a start on H+2, none on an
+engine's table, among them the write of ``CONTROL.run`` with 1 with
+BIST started with ``run`` set. ``make eco-bench-1.2`` runs it on the 1.2
+RTL and passes on BENCH PASS. Both run in continuous integration. Each
+target's pass condition was applied to the other target's log once, and
+each failed there.
+
+13.4 Hand-offs of every release
+-------------------------------
+
+``make check-handoff-1.2`` compares ``build/handoff`` with
+``runs/027_handoff_1.2.digest``, written from the hand-off of this
+checkout at commit bdb1948, and ``make check-handoff-1.1`` and ``make
+check-handoff-1.0`` compare theirs with the lists of runs 026 and 025.
+``make signoff`` runs all three. It signs off only the engine and the
+1.2 top, so the IR maps of releases 1.0 and 1.1, which come from their
+tops' whole runs, are not built there. It passes ``--leave-out
+ir_maps/`` for those two, and the script prints how many listed files
+it left out and fails when the folder holds none or all of them.
+``make signoff-earlier`` runs both tops' whole sign-off and compares
+their hand-offs in full. The test of the option covers a file left out,
+the same list failing without the option, and a folder that the list
+does not hold.
+

@@ -18,41 +18,43 @@ engine holds four SRAM macros, two 1R1W merge banks
 function and registers are given in the specification and its ports in
 the interface specification.
 
-This document describes release 1.1, which is release 1.0's routed top
-with a functional ECO (run 025) and release 1.0's engine (run 017). The
-ECO adds four cells (two buffers, a NOR2 and an OR2), so that a BIST
-start arriving on the clk edge that takes a table-window access is
-refused (specification, section 9.2). Seven nets are routed again, four
-of them new. Release 1.1 differs from release 1.0 only by these cells
-and nets and by the fill and decap cells around the new cells. No cell
-of release 1.0 moved, and the ports, pins, pin order, outline,
-placement and clock tree are unchanged, which the frozen check of run
-025 confirms. The hand-off LEF of release 1.1 is identical, byte for
-byte, to the one written from release 1.0's routed top, so its 1,231
-pins (1,229 signal pins, VDD and VSS) have the same names, directions,
-layers and rectangles. The PINS sections of the two routed DEFs are
-identical as well.
+This document describes release 1.2, which is release 1.1's routed top
+with a metal-only change (run 027) and release 1.0's engine (run 017).
+Release 1.1 added four cells to release 1.0's routed top (two buffers,
+a NOR2 and an OR2) in fill and decap sites and routed seven nets again
+(run 025). Release 1.2 moves one input pin of that NOR2 from address
+bit 15 to the access strobe, so that a BIST start arriving on the clk
+edge that takes any access is refused (specification, section 9.2). It
+changes one via on the V1 mask and nothing else: no cell is added,
+removed, moved or resized, and the buffer of address bit 15 stays in
+place without a load. The ports, pins, pin order, outline, placement,
+base layers, clock tree and every layer from V2 to M9 are unchanged
+from release 1.1, which the frozen check of run 027 confirms. The
+hand-off LEF and Liberty views of release 1.2 are identical, byte for
+byte, to those of release 1.1, and its LEF to the one written from
+release 1.0's routed top, so its 1,231 pins (1,229 signal pins, VDD and
+VSS) have the same names, directions, layers and rectangles.
 
-The engine's whole run (run 017) ends with SIGNOFF PASS, at +25.6 ps of
-setup (SS) and +7.7 ps of hold (FF). The patched top's whole run of the
-release run (run 026), built on that engine, ends with SIGNOFF PASS in
-33 checks, among them setup and hold in every mode (worst +24.6 ps of
-setup at SS and +6.1 ps of hold at FF), the frozen layout, IR drop, DRC,
-LVS and equivalence with the synthesized patched RTL. Its figures equal
-those of run 025, which first built the patch.
+The engine's whole run in the release run (run 027) ends with SIGNOFF
+PASS, at +25.6 ps of setup (SS) and +7.7 ps of hold (FF), as in run
+017. The 1.2 top's whole run in the release run, built on that engine,
+ends with SIGNOFF PASS in 33 checks, among them setup and hold in every
+mode (worst +24.6 ps of setup at SS and +6.1 ps of hold at FF), the
+frozen layout, IR drop, DRC, LVS and equivalence with the synthesized
+1.2 RTL.
 
 As placed, the block holds 178,797 standard cells, the top's 23,117
-(four more than release 1.0) and eight engines of 19,460, against the
-architecture's estimate of about 206,000. Synthesis gave 147,097 for
-release 1.0. The patched RTL synthesizes to 9,548 top cells (147,148
-with the engines), and that netlist serves only as the reference for
-equivalence, because the layout was patched and not rebuilt. Fill,
-decap and tap cells are not counted.
+(four more than release 1.0, as in release 1.1) and eight engines of
+19,460, against the architecture's estimate of about 206,000. Synthesis
+gave 147,097 for release 1.0. The 1.2 RTL synthesizes to 9,491 top
+cells, and that netlist serves only as the reference for equivalence,
+because the layout was changed and not rebuilt. Fill, decap and tap
+cells are not counted.
 
 The pin, layer and supply figures of sections 2 and 3 are read from the
-hand-off LEF of release 1.1. The timing, power and drop figures come
-from the sign-off of the patched top (run 025) and of the engine (run
-017), and each names its run.
+hand-off LEF, which releases 1.0 to 1.2 share. The timing, power and
+drop figures come from the sign-off of the 1.2 top and of the engine in
+run 027 unless another run is named.
 
 2 Outline and pins
 ==================
@@ -427,13 +429,13 @@ requirement. The maps are part of the hand-off.
 11 Hand-off views
 =================
 
-``make handoff-1.1`` writes the views of the patched top and of release
-1.0's engine into ``build/handoff-1.1``, with the IR maps from the last
-whole sign-off runs of both (runs 025 and 017), whatever their verdict.
-``make handoff`` writes release 1.0's views into ``build/handoff`` in
-the same way. ``make signoff`` rebuilds both levels and signs off
-release 1.0 and then the patched top, each followed by its project
-checks and its hand-off. The files of either hand-off are listed
+``make handoff`` writes the views of the 1.2 top and of release 1.0's
+engine into ``build/handoff``, with the IR maps from the last whole
+sign-off runs of both, whatever their verdict. ``make handoff-1.0`` and
+``make handoff-1.1`` write those of the earlier releases into
+``build/handoff-1.0`` and ``build/handoff-1.1`` in the same way. ``make
+signoff`` rebuilds every release, signs off the engine and the 1.2 top
+and writes the three hand-offs. The files of each hand-off are listed
 below.
 
 =====================================  =========================================  ==================

@@ -452,7 +452,8 @@ control        20      18 (90%)    0          2         70%
 
 The patched top of release 1.1 draws the same mutants from the patched
 copy and gives the same results, 28 of 30 and 19 of 20 with the same
-three survivors (runs 025 and 026). The remaining survivors of both
+three survivors (runs 025 and 026), and so does the top of release 1.2
+from its own copy (run 027). The remaining survivors of both
 draws are listed below with the reason
 that no test of the ports catches them. The last two come from the
 engine's draw.

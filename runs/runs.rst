@@ -54,13 +54,18 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 018  top     routed      -19.2     -19.2    +1.7     0                0    83,863 um2, 2,953 um2
 018  top     repaired    +4.5      0        +9.3     0                0    83,863 um2, 2,978 um2
 025  top     ECO 1.1     +4.6      0        +9.3     n/a              0    83,863 um2, 2,978 um2
+027  top     metal 1.2   +4.6      0        +9.3     n/a              0    83,863 um2, 2,978 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
 Run 025 is the ECO of release 1.1 on the routed top of run 018: four
 cells added, seven nets routed again and no cell moved, read in the
 router's session like the repaired row above it. Run 026, the release
 run of 1.1, built release 1.0 and the ECO again from a fresh clone with
-the same databases and figures, and has no rows of its own. Runs 017 and
+the same databases and figures, and has no rows of its own. Run 027 is
+the metal-only change of release 1.2 on the top of run 025: one V1 via
+out and one in, no cell changed, read in the same session as the row
+above it (the router's rule check around the via in place of its DRC
+count), and the release run of 1.2 from a fresh clone. Runs 017 and
 018 are
 the layouts of release 1.0 that the make targets give today:
 the engine with its grid's vias and its routes from M2 (run 017), and
