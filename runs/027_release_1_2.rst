@@ -162,6 +162,13 @@ Step                                       Result                            Tim
 ``signoff run --release``, svx_engine      SIGNOFF PASS, 30 checks           12.6 min
 ``signoff run --release``,                 SIGNOFF PASS, 33 checks, the      28.2 min
 svx_top_metal_eco                          planted short caught by lvs
+``make signoff-earlier``, svx_top (1.0)    SIGNOFF PASS, 32 checks
+``make signoff-earlier``, svx_top_eco      SIGNOFF PASS, 33 checks
+(1.1)
+``make signoff-earlier``, project checks   every check passed, and both
+and hand-offs of 1.0 and 1.1               hand-offs equal their lists,
+                                           25 of 25 files with IR maps
+``make signoff-earlier``, whole target     exit 0                            77.9 min
 =========================================  ================================  ==========
 
 The sign-off's figures of both levels equal those recorded, and those
@@ -181,6 +188,10 @@ mean, flat timing SS +25.0 / +23.7 ps and FF +298.2 / +8.3 ps, IR maps
 hand-off targets of releases 1.0 and 1.1 print that their IR maps
 cannot be written, since their tops' sign-off folders are not built by
 ``make signoff``, and the digest checks then leave those maps out.
+
+``make signoff-earlier`` shared the cores with a CI run (``make ci``,
+11 targets passed in 24.8 min in a fresh clone of bdb1948 with an
+empty HOME) for its first 25 minutes. It decides no release of 1.2.
 
 The table gives the mutant verdicts of both release bars. A mutant is
 caught when a run fails or hangs. The engine's survivors are the two of
