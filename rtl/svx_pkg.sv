@@ -8,7 +8,15 @@ package svx_pkg;
   // Sizes
   // ------------------------------------------------------------------
 
+  // The eight-engine top is the default. The six-engine derivative is
+  // elaborated with SVX_SIX_ENGINES defined, so that the eight-engine
+  // elaboration keeps the text of its releases.
+`ifdef SVX_SIX_ENGINES
+  localparam int NUM_ENGINES   = 6;
+`else
   localparam int NUM_ENGINES   = 8;
+`endif
+  localparam int MAX_ENGINES   = 8;
   localparam int NUM_LAYERS    = 4;
   localparam int MODULES       = 128;
   localparam int LATENCY_LIMIT = 20;
@@ -18,7 +26,20 @@ package svx_pkg;
   localparam int TRACK_BITS   = 128;
   localparam int REQUEST_BITS = 64;
   localparam int HIT_BITS     = 320;
-  localparam int SCAN_CHAINS  = 36;
+  localparam int SCAN_CHAINS  = 4 * NUM_ENGINES + 4;
+
+  // ------------------------------------------------------------------
+  // Identification
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] ID_VALUE     = (NUM_ENGINES == 8) ? 32'h5356_0001 : 32'h5356_0002;
+  localparam logic [31:0] IDCODE_VALUE = (NUM_ENGINES == 8) ? 32'h1535_8001 : 32'h1535_6001;
+
+  // The eight-engine releases 1.1 and 1.2 refuse a BIST start on the edge
+  // that takes a register access by a change of metal only, so their RTL
+  // is release 1.0's with the patches in eco/. The derivative carries the
+  // refusal of release 1.2 in its RTL.
+  localparam bit ACCESS_HOLDS_BIST = (NUM_ENGINES != 8);
 
   // ------------------------------------------------------------------
   // Track word

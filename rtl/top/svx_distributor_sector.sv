@@ -12,6 +12,76 @@ module svx_distributor_sector
   output logic [1:0][NUM_ENGINES-1:0]        need
 );
 
+`ifdef SVX_SIX_ENGINES
+
+  // ------------------------------------------------------------------
+  // Window bounds
+  // ------------------------------------------------------------------
+
+  // Engine e takes the tracks from B(e) - m' to B(e+1) + m', where m' is
+  // the margin clamped at the neighbouring sector's size. The clamp keeps
+  // every window below three sectors, so that it never wraps onto itself.
+  // The bounds are formed a cycle ahead, so the track pins see only one
+  // compare against a register.
+  function automatic logic [16:0] sector_size(input int s);
+    return sector_base(s + 1) - sector_base(s);
+  endfunction
+
+  logic [NUM_ENGINES-1:0][15:0] low_next;
+  logic [NUM_ENGINES-1:0][15:0] high_next;
+  logic [NUM_ENGINES-1:0]       wrap_next;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      logic [16:0] below;
+      logic [16:0] above;
+      logic [16:0] first;
+      logic [17:0] last;
+      below = ({1'b0, margin} > sector_size((e + NUM_ENGINES - 1) % NUM_ENGINES))
+            ? sector_size((e + NUM_ENGINES - 1) % NUM_ENGINES) : {1'b0, margin};
+      above = ({1'b0, margin} > sector_size((e + 1) % NUM_ENGINES))
+            ? sector_size((e + 1) % NUM_ENGINES) : {1'b0, margin};
+      first = sector_base(e) - below;
+      last  = {1'b0, sector_base(e + 1)} + {1'b0, above};
+      low_next[e]  = first[15:0];
+      high_next[e] = last[15:0];
+      wrap_next[e] = (below > sector_base(e)) || (last >= 18'd65536);
+    end
+  end
+
+  logic [NUM_ENGINES-1:0][15:0] low_q;
+  logic [NUM_ENGINES-1:0][15:0] high_q;
+  logic [NUM_ENGINES-1:0]       wrap_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        low_q[e]  <= 16'(sector_base(e));
+        high_q[e] <= 16'(sector_base(e + 1));
+        wrap_q[e] <= e == NUM_ENGINES - 1;
+      end
+    end else begin
+      low_q  <= low_next;
+      high_q <= high_next;
+      wrap_q <= wrap_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Compare
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        need[s][e] = wrap_q[e] ? (phi0[s] >= low_q[e]) || (phi0[s] < high_q[e])
+                               : (phi0[s] >= low_q[e]) && (phi0[s] < high_q[e]);
+      end
+    end
+  end
+
+`else
+
   localparam int SECTOR_BITS = $clog2(NUM_ENGINES);
   localparam int OFFSET_BITS = 16 - SECTOR_BITS;
   localparam int SECTOR_SIZE = 1 << OFFSET_BITS;
@@ -69,5 +139,7 @@ module svx_distributor_sector
       end
     end
   end
+
+`endif
 
 endmodule

@@ -50,8 +50,6 @@ module svx_register_file
   input  logic [NUM_ENGINES-1:0][63:0]    tbl_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5356_0001;
-
   localparam logic [12:0] OFFSET_ID       = 13'd0;
   localparam logic [12:0] OFFSET_CONTROL  = 13'd1;
   localparam logic [12:0] OFFSET_STATUS   = 13'd2;
@@ -76,7 +74,7 @@ module svx_register_file
   assign start = axi_edge_next & reg_request & axi_core_rst_n
                & ~reg_response & ~table_wait & ~table_ready;
 
-  assign table_busy = table_wait | table_ready;
+  assign table_busy = table_wait | table_ready | (ACCESS_HOLDS_BIST & start);
 
   // ------------------------------------------------------------------
   // Address decode
@@ -230,7 +228,14 @@ module svx_register_file
   logic       half_selected;
   logic       table_complete;
 
-  assign table_complete = table_wait & tbl_done[engine_selected];
+  // Engines past the last read as absent, so that no select runs off
+  // the end of the vectors.
+  logic [MAX_ENGINES-1:0]       done_by_engine;
+  logic [MAX_ENGINES-1:0][63:0] rdata_by_engine;
+
+  assign done_by_engine  = MAX_ENGINES'(tbl_done);
+  assign rdata_by_engine = (64 * MAX_ENGINES)'(tbl_rdata);
+  assign table_complete  = table_wait & done_by_engine[engine_selected];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,8 +317,8 @@ module svx_register_file
         response_data <= '0;
       end
     end else if (table_complete && !tbl_write) begin
-      response_data <= half_selected ? tbl_rdata[engine_selected][63:32]
-                                     : tbl_rdata[engine_selected][31:0];
+      response_data <= half_selected ? rdata_by_engine[engine_selected][63:32]
+                                     : rdata_by_engine[engine_selected][31:0];
     end
   end
 

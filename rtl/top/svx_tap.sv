@@ -48,8 +48,7 @@ module svx_tap
   localparam logic [3:0]  IR_IDCODE        = 4'b0001;
   localparam logic [3:0]  IR_MBIST         = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS  = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE     = 32'h1535_8001;
-  localparam int          STATUS_BITS      = 2 * NUM_ENGINES + 2;
+  localparam int          STATUS_BITS      = 2 * MAX_ENGINES + 2;
 
   // ------------------------------------------------------------------
   // Status synchronizers
@@ -174,7 +173,7 @@ module svx_tap
       if (select_idcode)
         idcode_shift <= IDCODE_VALUE;
       if (select_status)
-        status_shift <= {rejected_sync, fail_sync, done_sync, running_sync};
+        status_shift <= {rejected_sync, MAX_ENGINES'(fail_sync), MAX_ENGINES'(done_sync), running_sync};
       bit_shift    <= 1'b0;
     end else if (state == SHIFT_DR) begin
       if (select_idcode)
