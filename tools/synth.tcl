@@ -29,12 +29,20 @@ set sources [list $root/rtl/svx_pkg.sv]
 lappend sources {*}[lsort [glob $root/rtl/common/*.sv]]
 lappend sources {*}[lsort [glob $root/rtl/engine/*.sv]]
 
+# The six-engine derivative is the top elaborated with its define.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+
 # The top takes the engine as a hardened partition.
 if {$top eq "svx_top"} {
   lappend sources {*}[lsort [glob $root/rtl/top/*.sv]]
-  read_rtl -top $top -blackbox svx_engine $sources
+  read_rtl -top $top -blackbox svx_engine {*}$defines $sources
 } else {
-  read_rtl -top $top $sources
+  read_rtl -top $top {*}$defines $sources
 }
 
 # Registers pair by name with the RTL, also constant and equal ones,
