@@ -10,6 +10,7 @@ from typing import Dict, List, Optional, Sequence, Tuple
 # ====================================================================
 
 NUM_ENGINES = 8
+MAX_ENGINES = 8
 NUM_LAYERS = 4
 MODULES = 128
 CONFIG_ENTRIES = 9
@@ -21,6 +22,9 @@ Z_BITS = 19
 TABLE_GEOMETRY = 0
 TABLE_SCATTERING = 1
 TABLE_CONFIG = 2
+
+ID_VALUES = {8: 0x5356_0001, 6: 0x5356_0002}
+IDCODES = {8: 0x1535_8001, 6: 0x1535_6001}
 
 
 # ====================================================================
@@ -250,6 +254,17 @@ def table_address(engine: int, table: int, entry: int, half: int) -> int:
     return 0x8000 | engine << 12 | table << 10 | entry << 3 | half << 2
 
 
+def table_target(address: int,
+                 engines: int = NUM_ENGINES) -> Optional[Tuple[int, int, int, int]]:
+    if not bits(address, 15, 1):
+        return None
+    engine = bits(address, 12, 3)
+    table = bits(address, 10, 2)
+    if engine >= engines or table == 3:
+        return None
+    return engine, table, bits(address, 3, 7), bits(address, 2, 1)
+
+
 @dataclass
 class EngineTables:
     config: List[int] = field(default_factory=lambda: [0] * CONFIG_ENTRIES)
@@ -402,22 +417,85 @@ def merger(engine_words: Sequence[List[Request]], event_tag: int) -> List[Reques
 # Sectors and sharing
 # ====================================================================
 
-def sector_of(phi0: int) -> int:
-    return phi0 * NUM_ENGINES // PHI_UNITS
+def sector_of(phi0: int, engines: int = NUM_ENGINES) -> int:
+    return phi0 * engines // PHI_UNITS
 
 
-def sector_base(sector: int) -> int:
-    return -(-sector * PHI_UNITS // NUM_ENGINES)
+def sector_base(sector: int, engines: int = NUM_ENGINES) -> int:
+    return -(-sector * PHI_UNITS // engines)
 
 
-def engines_for(phi0: int, margin: int) -> List[int]:
-    sector = sector_of(phi0)
-    engines = {sector}
-    if phi0 < sector_base(sector) + margin:
-        engines.add((sector - 1) % NUM_ENGINES)
-    if phi0 >= sector_base(sector + 1) - margin:
-        engines.add((sector + 1) % NUM_ENGINES)
-    return sorted(engines)
+def sector_size(sector: int, engines: int = NUM_ENGINES) -> int:
+    sector %= engines
+    return sector_base(sector + 1, engines) - sector_base(sector, engines)
+
+
+def engines_for(phi0: int, margin: int, engines: int = NUM_ENGINES) -> List[int]:
+    sector = sector_of(phi0, engines)
+    found = {sector}
+    if phi0 < sector_base(sector, engines) + margin:
+        found.add((sector - 1) % engines)
+    if phi0 >= sector_base(sector + 1, engines) - margin:
+        found.add((sector + 1) % engines)
+    return sorted(found)
+
+
+# ====================================================================
+# Sector windows
+# ====================================================================
+
+@dataclass(frozen=True)
+class SectorWindow:
+    low: int
+    high: int
+    wrap: bool
+
+
+def sector_windows(margin: int, engines: int = NUM_ENGINES) -> List[SectorWindow]:
+    windows = []
+    for engine in range(engines):
+        # The margin is clamped at each neighbour's size, which keeps a
+        # window below the full circle even at a margin of 65535.
+        below = min(margin, sector_size(engine - 1, engines))
+        above = min(margin, sector_size(engine + 1, engines))
+        first = sector_base(engine, engines) - below
+        last = sector_base(engine + 1, engines) + above
+        windows.append(SectorWindow(low=first % PHI_UNITS, high=last % PHI_UNITS,
+                                    wrap=first < 0 or last >= PHI_UNITS))
+    return windows
+
+
+def in_window(phi0: int, window: SectorWindow) -> bool:
+    if window.wrap:
+        return phi0 >= window.low or phi0 < window.high
+    return window.low <= phi0 < window.high
+
+
+def window_engines(phi0: int, windows: Sequence[SectorWindow]) -> List[int]:
+    return [engine for engine, window in enumerate(windows) if in_window(phi0, window)]
+
+
+# ====================================================================
+# Sector configuration
+# ====================================================================
+
+def sector_bin_shift(engines: int = NUM_ENGINES) -> int:
+    largest = max(sector_size(sector, engines) for sector in range(engines))
+    return (-(-largest // 8) - 1).bit_length()
+
+
+def sector_config(engine: int, engines: int = NUM_ENGINES,
+                  layers: Tuple[LayerConstants, ...] = (LayerConstants(),) * NUM_LAYERS
+                  ) -> EngineConfig:
+    return EngineConfig(sector_start=sector_base(engine, engines),
+                        sector_width=sector_size(engine, engines),
+                        sector_index=engine,
+                        bin_shift=sector_bin_shift(engines),
+                        layers=layers)
+
+
+def merger_a_size(engines: int = NUM_ENGINES) -> int:
+    return (engines + 1) // 2
 
 
 # ====================================================================
@@ -449,27 +527,30 @@ class Result:
 
 
 class RoadExtender:
-    def __init__(self, tables: Sequence[EngineTables], margin: int = 0):
-        if len(tables) != NUM_ENGINES:
-            raise ValueError(f"expected tables for {NUM_ENGINES} engines")
+    def __init__(self, tables: Sequence[EngineTables], margin: int = 0,
+                 engines: int = NUM_ENGINES):
+        if len(tables) != engines:
+            raise ValueError(f"expected tables for {engines} engines")
         self.tables = list(tables)
         self.margin = margin & 0xFFFF
+        self.engines = engines
 
     def event(self, tracks: Sequence[Track], event_tag: int) -> Tuple[List[Request], List[Request]]:
-        entries: List[Dict[int, MergeEntry]] = [{} for _ in range(NUM_ENGINES)]
+        entries: List[Dict[int, MergeEntry]] = [{} for _ in range(self.engines)]
         for track in tracks:
-            for engine in engines_for(track.phi0, self.margin):
+            for engine in engines_for(track.phi0, self.margin, self.engines):
                 for found in engine_windows(track, self.tables[engine]):
                     if found.module is not None:
                         merge(entries[engine], track.tag, found.module, found.ranges)
 
         engine_words = []
-        for engine in range(NUM_ENGINES):
+        for engine in range(self.engines):
             config = config_from_entries(self.tables[engine].config)
             engine_words.append(drain(entries[engine], config.sector_index, event_tag))
 
-        port0 = merger(engine_words[:MERGER_A_SIZE], event_tag)
-        port1 = merger(engine_words[MERGER_A_SIZE:], event_tag)
+        split = merger_a_size(self.engines)
+        port0 = merger(engine_words[:split], event_tag)
+        port1 = merger(engine_words[split:], event_tag)
         return port0, port1
 
     def run(self, stream0: Sequence[int], stream1: Sequence[int]) -> Result:
@@ -585,3 +666,41 @@ def start_beside_access(kind: str, handshake: int, edge: int) -> BistStart:
     if kind in WINDOW_KINDS:
         return bist_start(edge, run, True, False, window_handshakes=[handshake])
     return bist_start(edge, run, True, False, register_handshakes=[handshake])
+
+
+# ====================================================================
+# Memory BIST status
+# ====================================================================
+
+# Both words keep the eight-engine layout at every engine count, and the
+# bits of absent engines read 0.
+MBIST_STATUS_BITS = 2 * MAX_ENGINES + 2
+MBIST_DONE_LOW = 1
+MBIST_FAIL_LOW = 1 + MAX_ENGINES
+MBIST_REJECTED = 1 + 2 * MAX_ENGINES
+BIST_DONE_LOW = 0
+BIST_FAIL_LOW = 8
+
+
+def engine_mask(flags: Sequence[int], engines: int) -> int:
+    if len(flags) != engines:
+        raise ValueError(f"expected flags for {engines} engines")
+    return sum((flag & 1) << engine for engine, flag in enumerate(flags))
+
+
+def mbist_status_word(running: int, done: Sequence[int], fail: Sequence[int],
+                      rejected: int, engines: int = NUM_ENGINES) -> int:
+    return (place(running, 0, 1)
+            | place(engine_mask(done, engines), MBIST_DONE_LOW, MAX_ENGINES)
+            | place(engine_mask(fail, engines), MBIST_FAIL_LOW, MAX_ENGINES)
+            | place(rejected, MBIST_REJECTED, 1))
+
+
+def bist_register_word(done: Sequence[int], fail: Sequence[int],
+                       engines: int = NUM_ENGINES) -> int:
+    return (place(engine_mask(done, engines), BIST_DONE_LOW, MAX_ENGINES)
+            | place(engine_mask(fail, engines), BIST_FAIL_LOW, MAX_ENGINES))
+
+
+def flagged_engines(word: int, low: int) -> List[int]:
+    return [engine for engine in range(MAX_ENGINES) if bits(word, low + engine, 1)]

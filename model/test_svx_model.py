@@ -2,6 +2,8 @@
 # test_svx_model.py: hand-computed cases for the reference model
 # ====================================================================
 
+from dataclasses import replace
+
 import svx_model as model
 from svx_model import (EngineConfig, EngineTables, GeometryEntry, LayerConstants,
                        Request, RoadExtender, Track)
@@ -18,19 +20,35 @@ BENT = (LayerConstants(zspan=1000), LayerConstants(ka=4096, zspan=1000),
         LayerConstants(), LayerConstants())
 
 
+def load(config, ms_phi=10, ms_z=20, geometry=None):
+    loaded = EngineTables(config=model.config_entries(config))
+    for address in range(model.MODULES):
+        loaded.scattering[address] = model.pack_scattering(ms_phi, ms_z)
+    for module, entry in (geometry or {}).items():
+        loaded.geometry[module] = model.pack_geometry(entry)
+    return loaded
+
+
 def tables(starts=None, layers=SINGLE, ms_phi=10, ms_z=20, geometry=None):
     result = []
     for engine in range(model.NUM_ENGINES):
         start = engine * 8192 if starts is None else starts[engine]
         config = EngineConfig(sector_start=start, sector_width=1024,
                               sector_index=engine, bin_shift=7, layers=layers)
-        engine_tables = EngineTables(config=model.config_entries(config))
-        for address in range(model.MODULES):
-            engine_tables.scattering[address] = model.pack_scattering(ms_phi, ms_z)
-        for module, entry in (geometry or {}).get(engine, {}).items():
-            engine_tables.geometry[module] = model.pack_geometry(entry)
-        result.append(engine_tables)
+        result.append(load(config, ms_phi, ms_z, (geometry or {}).get(engine)))
     return result
+
+
+# six engines with their full sectors, as software loads them
+SIX = 6
+SIX_BOUNDS = (0, 10923, 21846, 32768, 43691, 54614)
+SIX_SIZES = (10923, 10923, 10922, 10923, 10923, 10922)
+
+
+def six_tables(layers=SINGLE, geometry=None):
+    return [load(model.sector_config(engine, SIX, layers),
+                 geometry=(geometry or {}).get(engine))
+            for engine in range(SIX)]
 
 
 def word(kind=1, last=0, tag=0, **fields):
@@ -96,6 +114,25 @@ def test_configuration_entries():
 def test_table_address():
     assert model.table_address(3, model.TABLE_CONFIG, 8, 1) == 0xB844
     assert model.table_address(0, model.TABLE_GEOMETRY, 0, 0) == 0x8000
+
+
+def test_table_window_decode():
+    assert model.table_target(0xB844) == (3, model.TABLE_CONFIG, 8, 1)
+    assert model.table_target(0xB847, engines=SIX) == (3, model.TABLE_CONFIG, 8, 1)
+    assert model.table_target(0xD32C, engines=SIX) == (5, model.TABLE_GEOMETRY, 101, 1)
+
+    # engines 6 and 7 exist only at eight engines
+    for address, engine in ((0xE000, 6), (0xF7FC, 7)):
+        assert model.table_target(address)[0] == engine
+        assert model.table_target(address, engines=SIX) is None
+
+    assert model.table_target(0x8C00, engines=SIX) is None
+    assert model.table_target(0x7FFC) is None
+
+
+def test_identification():
+    assert (model.ID_VALUES[8], model.IDCODES[8]) == (0x5356_0001, 0x1535_8001)
+    assert (model.ID_VALUES[6], model.IDCODES[6]) == (0x5356_0002, 0x1535_6001)
 
 
 # ====================================================================
@@ -311,6 +348,224 @@ def test_tag_mismatch():
 
 
 # ====================================================================
+# Six engines: sectors and sharing
+# ====================================================================
+
+def test_six_engine_sectors():
+    assert [model.sector_base(sector, SIX) for sector in range(SIX + 1)] == [*SIX_BOUNDS, 65536]
+    assert [model.sector_size(sector, SIX) for sector in range(SIX)] == list(SIX_SIZES)
+    assert model.sector_size(-1, SIX) == 10922
+    assert model.merger_a_size(SIX) == 3
+    assert model.merger_a_size() == model.MERGER_A_SIZE == 4
+
+
+def test_six_engine_bounds():
+    for sector, bound in enumerate(SIX_BOUNDS):
+        lower = (sector - 1) % SIX
+        below = (bound - 1) % 65536
+        assert model.sector_of(bound, SIX) == sector
+        assert model.sector_of(below, SIX) == lower
+        assert model.engines_for(bound, 0, SIX) == [sector]
+        assert model.engines_for(below, 0, SIX) == [lower]
+
+        # margin 100 on both sides of the bound
+        pair = sorted((lower, sector))
+        for offset in (-100, -1, 0, 99):
+            assert model.engines_for((bound + offset) % 65536, 100, SIX) == pair, (bound, offset)
+        assert model.engines_for((bound - 101) % 65536, 100, SIX) == [lower]
+        assert model.engines_for(bound + 100, 100, SIX) == [sector]
+
+    # wrap from sector 5 to 0
+    assert model.engines_for(65535, 0, SIX) == [5]
+    assert model.engines_for(65436, 100, SIX) == [0, 5]
+    assert model.engines_for(65435, 100, SIX) == [5]
+    assert model.engines_for(99, 100, SIX) == [0, 5]
+
+
+# Engines reached by margin at the start, middle and end of sector 0, at
+# offset 5461 and the end of sector 2, and at the start and end of
+# sector 5. Sectors 2 and 5 hold 10,922 units, so at a margin of 5461 the
+# track at offset 5461 of sector 2 is shared upwards while the same
+# offset of sector 0 is not shared.
+SIX_POINTS = (0, 5461, 10922, 27307, 32767, 54614, 65535)
+SIX_REACH = {
+    0:     ([0], [0], [0], [2], [2], [5], [5]),
+    5461:  ([0, 5], [0], [0, 1], [2, 3], [2, 3], [4, 5], [0, 5]),
+    10922: ([0, 5], [0, 1, 5], [0, 1], [1, 2, 3], [1, 2, 3], [0, 4, 5], [0, 4, 5]),
+    10923: ([0, 1, 5], [0, 1, 5], [0, 1, 5], [1, 2, 3], [1, 2, 3], [0, 4, 5], [0, 4, 5]),
+    65535: ([0, 1, 5], [0, 1, 5], [0, 1, 5], [1, 2, 3], [1, 2, 3], [0, 4, 5], [0, 4, 5]),
+}
+
+
+def test_six_engine_margins():
+    for margin, reach in SIX_REACH.items():
+        for phi0, engines in zip(SIX_POINTS, reach):
+            assert model.engines_for(phi0, margin, SIX) == engines, (margin, phi0)
+
+    for phi0 in range(65536):
+        home = model.sector_of(phi0, SIX)
+        neighbours = sorted({(home - 1) % SIX, home, (home + 1) % SIX})
+        assert model.engines_for(phi0, 65535, SIX) == neighbours, phi0
+
+
+# ====================================================================
+# Sector windows
+# ====================================================================
+
+def test_six_engine_window_bounds():
+    closed = [(low, high, False) for low, high in zip(SIX_BOUNDS, SIX_BOUNDS[1:])]
+    windows = [(window.low, window.high, window.wrap) for window in model.sector_windows(0, SIX)]
+    assert windows == closed + [(54614, 0, True)]
+
+    # clamped to a neighbour each side, so three sectors wide
+    windows = [(window.low, window.high, window.wrap) for window in model.sector_windows(65535, SIX)]
+    assert windows == [(54614, 21846, True), (0, 32768, False), (10923, 43691, False),
+                       (21846, 54614, False), (32768, 0, True), (43691, 10923, True)]
+    assert model.window_engines(0, model.sector_windows(65535, SIX)) == [0, 1, 5]
+
+
+def compare_sets(window):
+    # the compare as sets of phi0, one range for each side of the test
+    at_or_above = set(range(window.low, 65536))
+    below = set(range(window.high))
+    return at_or_above | below if window.wrap else at_or_above & below
+
+
+def check_windows(engines, margins):
+    for margin in margins:
+        reached = [set() for _ in range(engines)]
+        for phi0 in range(65536):
+            for engine in model.engines_for(phi0, margin, engines):
+                reached[engine].add(phi0)
+        windows = model.sector_windows(margin, engines)
+        for engine, window in enumerate(windows):
+            assert compare_sets(window) == reached[engine], (engines, margin, engine)
+
+
+def test_window_compare_six_engines():
+    check_windows(SIX, (0, 1, 2, 100, 5461, 8192, 10921, 10922, 10923, 10924,
+                        16384, 21845, 21846, 32768, 40000, 65535))
+
+
+def test_window_compare_eight_engines():
+    check_windows(8, (0, 1, 2, 100, 4096, 5461, 8191, 8192, 8193, 16384,
+                      32768, 40000, 65535))
+
+
+def test_window_compare_scalar():
+    for engines, margin in ((SIX, 65535), (SIX, 5461), (8, 0)):
+        for window in model.sector_windows(margin, engines):
+            taken = compare_sets(window)
+            for phi0 in range(65536):
+                assert model.in_window(phi0, window) == (phi0 in taken), (window, phi0)
+
+
+# ====================================================================
+# Six engines: module map
+# ====================================================================
+
+def test_six_engine_module_map():
+    layers = (LayerConstants(zspan=1000),) * 4
+    for engine in range(SIX):
+        config = model.sector_config(engine, SIX, layers)
+        assert (config.sector_start, config.sector_width) == (SIX_BOUNDS[engine], SIX_SIZES[engine])
+        assert (config.sector_index, config.bin_shift) == (engine, 11)
+        narrow = replace(config, bin_shift=10)
+
+        # bin_shift 11 keeps every unit, and bin 5 holds the last 682 or 683
+        last_bin = dropped = 0
+        for offset in range(config.sector_width):
+            phi = config.sector_start + offset
+            module = model.module_map(phi, 0, 0, config)
+            assert module == (offset >> 11) << 2 | 2, (engine, offset)
+            last_bin += module >> 2 == 5
+            dropped += model.module_map(phi, 0, 0, narrow) is None
+        assert last_bin == config.sector_width - 10240
+        assert model.module_map(config.sector_start + config.sector_width, 0, 0, config) is None
+
+        # bin_shift 10 would drop every unit above 8 x 1024
+        assert dropped == config.sector_width - 8192
+        assert model.module_map(config.sector_start + 8191, 0, 0, narrow) == 7 << 2 | 2
+        assert model.module_map(config.sector_start + 8192, 0, 0, narrow) is None
+
+    assert model.sector_config(7).bin_shift == 10
+
+
+def test_six_engine_sector_end():
+    for engine in range(SIX):
+        upper = (engine + 1) % SIX
+        end_phi = (SIX_BOUNDS[engine] + SIX_SIZES[engine]) % 65536
+        geometry = {engine: {22: GeometryEntry(SIX_BOUNDS[engine] + 10240, 0, 0x100, 0x100)}}
+        extender = RoadExtender(six_tables(geometry=geometry), margin=100, engines=SIX)
+
+        # the last unit maps to bin 5 of its own engine only
+        last_unit = word(last=1, tag=3, phi0=(end_phi - 1) % 65536, z0=100)
+        result = extender.run([last_unit], [end(3)])
+        sc = SIX_SIZES[engine] - 10241
+        request = Request(last=1, empty=0, tag=3, sector=engine, module=22,
+                          strip_lo=sc - 10, strip_hi=sc + 10, z_lo=80, z_hi=120)
+        assert decoded(result.ports[engine // 3]) == [request], engine
+        assert decoded(result.ports[1 - engine // 3]) == [Request(last=1, empty=1, tag=3)]
+
+        # one unit further is shared back to this engine, which drops it
+        past_end = word(last=1, tag=3, phi0=end_phi, z0=100)
+        result = extender.run([past_end], [end(3)])
+        requests = [request for port in result.ports for request in decoded(port)
+                    if not request.empty]
+        assert [(request.sector, request.module) for request in requests] == [(upper, 2)], engine
+
+
+# ====================================================================
+# Six engines: events
+# ====================================================================
+
+def test_six_engine_event():
+    # Every engine has one track at offset 3000, which both layers map to
+    # module 6 (layer 0) and 38 (layer 1). A track at 32818 is shared by
+    # engines 2 and 3 across the mergers, and one at 65500 by engines 5
+    # and 0 across the wrap. BENT turns the second layer by curv.
+    geometry = {}
+    for engine in range(SIX):
+        middle = GeometryEntry(SIX_BOUNDS[engine] + 2048, 0, 0x100, 0x100)
+        geometry[engine] = {6: middle, 38: middle}
+    geometry[0][34] = GeometryEntry(0, 0, 0x100, 0x100)
+    geometry[2][54] = GeometryEntry(32086, 0, 0x100, 0x100)
+    geometry[3][2] = GeometryEntry(32768, 0, 0x100, 0x100)
+    geometry[5][22] = GeometryEntry(64854, 0, 0x100, 0x100)
+    extender = RoadExtender(six_tables(layers=BENT, geometry=geometry), margin=100, engines=SIX)
+
+    homes = [word(tag=12, phi0=bound + 3000, z0=100) for bound in SIX_BOUNDS]
+    stream0 = homes[:3] + [word(last=1, tag=12, phi0=32818, curv=-200, z0=100)]
+    stream1 = homes[3:] + [word(last=1, tag=12, phi0=65500, curv=200, z0=100)]
+    result = extender.run(stream0, stream1)
+
+    def request(sector, module, strip_lo, last=0):
+        return Request(last=last, empty=0, tag=12, sector=sector, module=module,
+                       strip_lo=strip_lo, strip_hi=strip_lo + 20, z_lo=80, z_hi=120)
+
+    # strips 942 to 962 at offset 3000, and for the shared tracks
+    # 154 (164 in engine 0), 522 (32618 in engine 2), 40 (32818 in
+    # engine 3) and 636 (65500 in engine 5)
+    assert decoded(result.ports[0]) == [
+        request(0, 6, 942), request(0, 34, 154), request(0, 38, 942),
+        request(1, 6, 942), request(1, 38, 942),
+        request(2, 6, 942), request(2, 38, 942), request(2, 54, 522, last=1)]
+    assert decoded(result.ports[1]) == [
+        request(3, 2, 40), request(3, 6, 942), request(3, 38, 942),
+        request(4, 6, 942), request(4, 38, 942),
+        request(5, 6, 942), request(5, 22, 636), request(5, 38, 942, last=1)]
+    assert (result.events, result.tracks, result.requests) == (1, 8, 16)
+
+
+def test_six_engine_tables_checked():
+    try:
+        RoadExtender(tables(), engines=SIX)
+    except ValueError:
+        return
+    raise AssertionError("eight tables taken at six engines")
+
+
+# ====================================================================
 # Memory BIST start
 # ====================================================================
 
@@ -390,3 +645,30 @@ def test_access_with_no_start():
         want = model.ACCESS_REFUSED if kind in model.ALWAYS_REFUSED else model.ACCESS_NORMAL
         assert model.access_result(kind, 40, None) == want
     assert model.run_after(model.RUN_WRITE_SET, 40, None)
+
+
+# ====================================================================
+# Memory BIST status
+# ====================================================================
+
+def test_bist_status_six_engines():
+    # done in every engine, fail stuck in engine 0 or 5
+    done = [1] * SIX
+    for engine, tap, register in ((0, 0x0_027E, 0x013F), (5, 0x0_407E, 0x203F)):
+        fail = [int(index == engine) for index in range(SIX)]
+        status = model.mbist_status_word(0, done, fail, 0, engines=SIX)
+        bist = model.bist_register_word(done, fail, engines=SIX)
+        assert (status, bist) == (tap, register)
+        assert model.flagged_engines(status, model.MBIST_FAIL_LOW) == [engine]
+        assert model.flagged_engines(bist, model.BIST_FAIL_LOW) == [engine]
+        assert model.flagged_engines(status, model.MBIST_DONE_LOW) == list(range(SIX))
+        assert model.flagged_engines(bist, model.BIST_DONE_LOW) == list(range(SIX))
+
+
+def test_bist_status_eight_engines():
+    fail = [0] * 7 + [1]
+    status = model.mbist_status_word(1, [1] * 8, fail, 1)
+    assert status == 0x3_01FF
+    assert status >> model.MBIST_STATUS_BITS == 0
+    assert model.flagged_engines(status, model.MBIST_FAIL_LOW) == [7]
+    assert model.bist_register_word([1] * 8, fail) == 0x80FF
