@@ -174,25 +174,32 @@ check-flat-timing:
 # ====================================================================
 
 # eco/ holds the RTL patch and the bench patch. They are applied to a
-# copy, with the synthesis script that reads the RTL beside it, so that
-# the committed RTL and scripts stay those of release 1.0.
-ECO_COPIED := $(shell find rtl tb models constraints -type f) tools/synth.tcl
+# copy of release 1.0's sources, taken from its release commit, because
+# the working tree has since gained the six-engine derivative. Its
+# eight-engine elaboration is still release 1.0's.
+RELEASE_1_0     := e8b27628a75bfc3f1ea3a15b6a31518d785d0db0
+RELEASE_SOURCES := rtl tb models constraints tools/synth.tcl design.json
 
-$(ECO_SOURCE)/.patched: eco/rtl.patch eco/bench.patch $(ECO_COPIED)
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tools
-	@cp -r rtl tb models constraints $(ECO_SOURCE)/ && cp tools/synth.tcl $(ECO_SOURCE)/tools/
+define release_sources
+	@rm -rf $(1) && mkdir -p $(1)
+	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null \
+	  || { echo "FAIL: release 1.0's commit $(RELEASE_1_0) is not in this checkout"; exit 1; }
+	@git archive $(RELEASE_1_0) $(RELEASE_SOURCES) | tar -x -C $(1)
+endef
+
+$(ECO_SOURCE)/.patched: eco/rtl.patch eco/bench.patch
+	$(call release_sources,$(ECO_SOURCE))
 	@cd $(ECO_SOURCE) && patch -s -p1 < $(CURDIR)/eco/rtl.patch && patch -s -p1 < $(CURDIR)/eco/bench.patch
 	@touch $@
 
 # The released RTL with the bench patch alone, for the failing run
-$(ECO_RELEASED)/.patched: eco/bench.patch $(ECO_COPIED)
-	@rm -rf $(ECO_RELEASED) && mkdir -p $(ECO_RELEASED)
-	@cp -r rtl tb models $(ECO_RELEASED)/
+$(ECO_RELEASED)/.patched: eco/bench.patch
+	$(call release_sources,$(ECO_RELEASED))
 	@cd $(ECO_RELEASED) && patch -s -p1 < $(CURDIR)/eco/bench.patch
 	@touch $@
 
-$(ECO_DIR)/design.json: design.json $(ECO_SOURCE)/.patched scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py design.json build/eco/source > $@
+$(ECO_DIR)/design.json: $(ECO_SOURCE)/.patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(ECO_SOURCE)/design.json build/eco/source > $@
 
 .PHONY: eco
 eco: $(ECO_DIR)/design.json $(ECO_SYNTH) $(ECO_GDS)
@@ -249,23 +256,21 @@ check-handoff-1.2:
 # ====================================================================
 
 # Release 1.1's patches and then release 1.2's go onto a copy.
-$(ECO12_SOURCE)/.patched: eco/rtl.patch eco/bench.patch eco/rtl-1.2.patch eco/bench-1.2.patch $(ECO_COPIED)
-	@rm -rf $(ECO12_SOURCE) && mkdir -p $(ECO12_SOURCE)/tools
-	@cp -r rtl tb models constraints $(ECO12_SOURCE)/ && cp tools/synth.tcl $(ECO12_SOURCE)/tools/
+$(ECO12_SOURCE)/.patched: eco/rtl.patch eco/bench.patch eco/rtl-1.2.patch eco/bench-1.2.patch
+	$(call release_sources,$(ECO12_SOURCE))
 	@cd $(ECO12_SOURCE) && for patch in rtl bench rtl-1.2 bench-1.2; do \
 	  patch -s -p1 < $(CURDIR)/eco/$$patch.patch || exit 1; done
 	@touch $@
 
 # Release 1.1's RTL with release 1.2's bench, for the failing run
-$(ECO12_RELEASED)/.patched: eco/rtl.patch eco/bench.patch eco/bench-1.2.patch $(ECO_COPIED)
-	@rm -rf $(ECO12_RELEASED) && mkdir -p $(ECO12_RELEASED)
-	@cp -r rtl tb models $(ECO12_RELEASED)/
+$(ECO12_RELEASED)/.patched: eco/rtl.patch eco/bench.patch eco/bench-1.2.patch
+	$(call release_sources,$(ECO12_RELEASED))
 	@cd $(ECO12_RELEASED) && for patch in rtl bench bench-1.2; do \
 	  patch -s -p1 < $(CURDIR)/eco/$$patch.patch || exit 1; done
 	@touch $@
 
-$(ECO12_DIR)/design.json: design.json $(ECO12_SOURCE)/.patched scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py design.json build/eco-1.2/source > $@
+$(ECO12_DIR)/design.json: $(ECO12_SOURCE)/.patched scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(ECO12_SOURCE)/design.json build/eco-1.2/source > $@
 
 .PHONY: eco-1.2
 eco-1.2: $(ECO12_DIR)/design.json $(ECO12_SYNTH) $(ECO12_GDS)
