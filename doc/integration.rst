@@ -56,6 +56,10 @@ hand-off LEF, which releases 1.0 to 1.2 share. The timing, power and
 drop figures come from the sign-off of the 1.2 top and of the engine in
 run 027 unless another run is named.
 
+The six-engine derivative (release 2.0) is a block of its own. Section
+13 gives what differs for it, and the rest of this document applies to
+it only where section 13 says so.
+
 2 Outline and pins
 ==================
 
@@ -511,3 +515,105 @@ LVS                             The kit has no LVS deck. The GDS's metal and
 
 The sign-off does not judge current density, so the M8 and M9 straps
 have no electromigration figure.
+
+13 Six-engine derivative
+========================
+
+13.1 Block
+----------
+
+The derivative ``svx_top6`` is delivered as one hard block of its own
+and released as 2.0. It holds six copies of release 1.0's engine
+partition, with that release's LEF, GDS, Liberty views and sign-off,
+and so 24 SRAM macros. Its function is that of release 1.2 at six
+engines (specification, section 13), including the refusal of a BIST
+start on the edge that takes any access. The chip sees the differences
+below.
+
+==========================  ======================  ==========================
+Item                        Release 1.2             Release 2.0
+==========================  ======================  ==========================
+outline                     233.010 x 359.910 um    233.010 x 270.270 um
+engines, SRAM macros        8, 32                   6, 24
+bumps over the outline      35 (5 x 7)              25 (5 x 5)
+``scan_in``, ``scan_out``   36 each                 28 each
+IDCODE                      0x1535_8001             0x1535_6001
+``ID`` register             0x5356_0001             0x5356_0002
+module width in phi         1,024 units             2,048 units, bin 5 partial
+sustained rate              2 tracks per cycle      1.5 tracks per cycle
+==========================  ======================  ==========================
+
+The port budgets (section 6), the clocks and their uncertainty (section
+4), the resets (section 5) and the hit bus (section 7) are unchanged.
+The interface specification, section 5, lists every difference at the
+ports and registers.
+
+13.2 Pins
+---------
+
+The pins keep the edges and layers of section 2.2, but the die has
+three engine rows and so two channels on each side. The track pins,
+about 260 on M4 and M6, enter the west edge at the mouth of the lower
+west channel, between y = 84.366 and 96.000 um. The request pins leave the
+east edge at the mouth of the lower east channel, over the same span.
+``hit_in`` enters the north edge and ``hit_out`` leaves the south edge
+over the spine. The clocks, resets, register port, TAP, ``test_mode``,
+``scan_en`` and the 28 scan bits are on the south edge. The pin
+coordinates are those of the derivative's own hand-off LEF. As in
+section 2.1, the LEF obstructs M1 to M9 over the whole outline.
+
+13.3 Bumps
+----------
+
+The bump array keeps the pitch, the origin at the block's lower-left
+corner and the VDD and VSS pattern of section 3.1. Over the shorter
+outline it forms five columns and five rows, 25 bumps in all (13 VDD
+and 12 VSS), as below. The highest row stands about 45 um below the
+north edge.
+
+==========  ======  ======  =======  =======  =======
+Row (y)     x 25    x 75    x 125    x 175    x 225
+==========  ======  ======  =======  =======  =======
+4 (225 um)  VDD     VSS     VDD      VSS      VDD
+3 (175 um)  VSS     VDD     VSS      VDD      VSS
+2 (125 um)  VDD     VSS     VDD      VSS      VDD
+1 (75 um)   VSS     VDD     VSS      VDD      VSS
+0 (25 um)   VDD     VSS     VDD      VSS      VDD
+==========  ======  ======  =======  =======  =======
+
+The landing on M9 is that of section 3.2. The block must be fed at every
+one of the 25 bumps, and the drop limits are those of section 10.
+
+13.4 Software
+-------------
+
+Software loads engine e with ``sector_start`` B(e), ``sector_width``
+the size of sector e, ``sector_index`` e and ``bin_shift`` 11. The
+specification, section 13.3, gives the resulting configuration entry 0
+of each engine. A module is then 2,048 phi units wide. Bins 0 to 4 of a
+sector are whole and bin 5 holds its last 682 or 683 units, so the
+geometry entries of bins 0 to 5 are loaded, 24 of each layer's 32. The
+requests carry ``sector`` 0 to 5, and each names a module twice as wide
+in phi as at eight engines.
+
+The table window reaches engines 0 to 5, and an access to engine 6 or 7
+gets SLVERR. The ``BIST`` register and ``MBIST_STATUS`` keep the
+eight-engine layout with the bits of engines 6 and 7 at 0, so a test
+for the end of BIST must look at the ``done`` bits of engines 0 to 5
+only.
+
+13.5 Test access
+----------------
+
+The TAP, its instructions and memory BIST are those of section 8, with
+the IDCODE above. Scan has 28 chains, engine e on bits 4e to 4e+3 with
+the engine's chains of section 8.2, and the top's own four chains on
+bits 24 to 27.
+
+13.6 Measured figures
+---------------------
+
+The measured figures of this document (cell counts, clock means and
+reference registers, port paths of the flat check, scan chain lengths
+of the top, power, static drop and IR maps) belong to the eight-engine
+top. Those of the derivative are in its own sign-off record.

@@ -140,3 +140,43 @@ TAP reset against BIST        BIST continues to its end.
 The registers, the table window and the TAP instructions are listed in
 the specification, sections 7.2, 7.3 and 9.1. A register read returns
 the value after every earlier write on the port has taken effect.
+
+5 Six-engine derivative
+=======================
+
+The derivative ``svx_top6`` (release 2.0) is ``svx_top`` with six
+engines (specification, section 13). The differences seen at its ports
+and registers are listed below.
+
+=========================  =============================  =============================
+Item                       ``svx_top`` (1.0 to 1.2)       ``svx_top6`` (2.0)
+=========================  =============================  =============================
+``scan_in``, ``scan_out``  36 bits, top chains on 32 to   28 bits, top chains on 24 to
+                           35                             27
+IDCODE                     0x1535_8001                    0x1535_6001
+``ID`` register            0x5356_0001                    0x5356_0002
+table window engines       0 to 7                         0 to 5, engine numbers 6 and
+                                                          7 get SLVERR, read data 0
+``BIST`` register          ``done`` 7:0, ``fail`` 15:8    same layout, bits 7:6 and
+                                                          15:14 read 0
+``MBIST_STATUS``           18 bits, ``done`` 8:1,         same layout, bits 8:7 and
+                           ``fail`` 16:9                  16:15 read 0
+``MARGIN``                 above half a sector,           every value defined
+                           undefined
+request ``sector`` field   0 to 7                         0 to 5
+request ``module``         1,024 phi units wide, 32       2,048 phi units wide, 24
+                           entries a layer                entries a layer, the last bin
+                                                          of a sector 682 or 683 units
+engines on ``req0``,       0 to 3, 4 to 7                 0 to 2, 3 to 5
+``req1``
+sustained rate             2 tracks per cycle             1.5 tracks per cycle, both
+                                                          streams back-pressured at
+                                                          full load
+=========================  =============================  =============================
+
+Every other port keeps its name, width, direction, edge and budget, and
+the handshakes, ordering rules (section 3), register map and TAP
+instructions are unchanged. A BIST start on the edge that takes any
+access is refused as in release 1.2. The pins lie on the same edges,
+but the track and request pins stand at the lower channels of the
+shorter die (integration data, section 13).

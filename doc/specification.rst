@@ -25,12 +25,16 @@ Each engine owns one phi sector of 360/``NUM_ENGINES`` degrees and
 processes one layer of one track per cycle, so one track every four
 cycles. At eight engines the sustained rate is two tracks per cycle.
 
+A derivative with six engines is built from the same RTL and is
+described in section 13.
+
 The parameters below are fixed in the package ``svx_pkg``.
 
 ============================  =========  =======================================
 Parameter                     Value      Meaning
 ============================  =========  =======================================
-``NUM_ENGINES``               8          engines, one per sector (6, 7 or 8)
+``NUM_ENGINES``               8          engines, one per sector (6 in the
+                                         derivative, section 13)
 ``NUM_LAYERS``                4          outer layers
 ``MODULES``                   128        modules per engine, 32 per layer
 ``LATENCY_LIMIT``             20         cycles from acceptance to last commit
@@ -898,3 +902,209 @@ peak workload, about 3.0 mW a 1RW and 5.8 mW a 1R1W macro, with nothing
 added. That is more than the figures above, so the power and the drop
 figures that rest on it are estimates on the high side. Timing and power
 that depend on a macro rest on typical-only Liberty and are estimates.
+
+13 Six-engine derivative
+========================
+
+13.1 Function
+-------------
+
+The derivative ``svx_top6`` is the module ``svx_top`` elaborated with
+the macro ``SVX_SIX_ENGINES`` defined, which sets ``NUM_ENGINES`` to 6.
+It is released as 2.0. It places release 1.0's engine partition six
+times, with that release's LEF, GDS, Liberty views and sign-off
+unchanged. The sections above hold for it with ``NUM_ENGINES`` at 6,
+and this section gives what differs.
+
+Each engine owns a sector of 60 degrees and takes one track every four
+cycles (0.25 tracks per engine and cycle), so the sustained rate is 1.5
+tracks per cycle. The two streams can offer two tracks per cycle, and at
+that load both are back-pressured through ``trk*_ready``.
+
+In every other respect the derivative behaves as release 1.2. A BIST
+start that arrives on the edge on which the register file takes any
+access is refused (section 9.2). Release 1.2 gets this refusal from a
+metal-only change, and the derivative has it in its RTL.
+
+No cycle is added to any path. The worst-case latency is the 20 cycles
+of section 5.4, made up of the same parts.
+
+13.2 Sectors and sharing
+------------------------
+
+Sector s begins at ``B(s) = ceil(s * 65536 / 6)`` (section 4.1), so the
+sectors are 10,922 or 10,923 units wide. The table below gives them.
+
+======  ==========  ==========  ======
+Sector  First phi   Last phi    Size
+======  ==========  ==========  ======
+0       0           10922       10,923
+1       10923       21845       10,923
+2       21846       32767       10,922
+3       32768       43690       10,923
+4       43691       54613       10,923
+5       54614       65535       10,922
+======  ==========  ==========  ======
+
+The sharing rule of section 4.1 is defined for every ``SECTOR_MARGIN``
+m from 0 to 65,535. A track of sector s whose offset in the sector is
+d = phi0 - B(s) goes to the engines below, where size(s) is
+B(s+1) - B(s):
+
+* engine s, always;
+* engine s-1 (mod 6), when d < m;
+* engine s+1 (mod 6), when d >= size(s) - m.
+
+A margin of a sector's size or more therefore shares every track of
+that sector with both neighbours. As at eight engines, each engine maps
+only the windows in its own sector (section 3.4).
+
+At six engines the sector is not a bit field of phi0, so the
+distributor compares phi0 with one window per engine instead. Engine e
+takes the tracks with phi0 in ``[B(e) - m1, B(e+1) + m2)`` modulo
+65,536, where m1 is the margin clamped at the size of sector e-1 and m2
+the margin clamped at the size of sector e+1. Because of the clamp a
+window spans at most three sectors and never wraps onto itself, and the
+tracks it holds are exactly those that the rule gives engine e. The
+bounds are formed from ``MARGIN`` and registered, so each compare on
+the track pins has a register on its other side.
+
+The register file takes a ``MARGIN`` write on edge H+2 (section 9.2),
+and the bounds follow on edge H+3. A track taken on edge H+4 or later
+is therefore shared by the new margin, and a track taken earlier by the
+old one. The eight-engine distributor registers its margin thresholds
+in the same way and has the same timing.
+
+13.3 Module map
+---------------
+
+Every engine is loaded with ``bin_shift`` 11, so a module is 2,048 phi
+units wide. Bins 0 to 4 of a sector are whole, and bin 5 holds the last
+682 or 683 units of the sector. Of each layer's 32 module entries the
+24 of bins 0 to 5 are used, and those of bins 6 and 7 are never read.
+
+A request therefore names a module twice as wide in phi as at eight
+engines, where ``bin_shift`` is 10. This is the cost of six engines
+with the engine's fixed 128-entry tables. Modules of 1,024 units would
+need 11 bins a sector and 44 entries a layer, and so 256-entry tables
+and an engine partition other than release 1.0's.
+
+Engine e is loaded with ``sector_start`` B(e), ``sector_width`` the size
+of sector e, ``sector_index`` e and ``bin_shift`` 11 (section 3.1).
+Configuration entry 0 of each engine then reads as below.
+
+======  =======================  ===========
+Engine  Entry 0                  Bin 5 width
+======  =======================  ===========
+0       0x0000_00B0_2AAB_0000    683
+1       0x0000_00B1_2AAB_2AAB    683
+2       0x0000_00B2_2AAA_5556    682
+3       0x0000_00B3_2AAB_8000    683
+4       0x0000_00B4_2AAB_AAAB    683
+5       0x0000_00B5_2AAA_D556    682
+======  =======================  ===========
+
+13.4 Mergers and table window
+-----------------------------
+
+Merger A takes engines 0 to 2 onto ``req0``, and merger B engines 3 to
+5 onto ``req1`` (section 6). The ``sector`` field of a request is the
+engine's ``sector_index``, 0 to 5 as loaded.
+
+The table window reaches engines 0 to 5. An engine number of 6 or 7,
+like table 3, is not mapped, and the access gets SLVERR with read data
+0 and has no effect (sections 7.1 and 7.3).
+
+13.5 Test and identification
+----------------------------
+
+The six engines hold 24 SRAM macros, which BIST tests at once as in
+section 9.2. The ``MBIST_STATUS`` data register of the TAP and the
+``BIST`` register keep their eight-engine layouts, and the ``done`` and
+``fail`` bits of engines 6 and 7 read 0. A tester that decodes the
+18-bit layout of section 9.1 thus finds each engine at its usual bits.
+The table below gives both layouts at six engines.
+
+================  ======  ==========================================
+Register          Bits    Field
+================  ======  ==========================================
+``MBIST_STATUS``  0       ``running``
+``MBIST_STATUS``  6:1     ``done`` of engines 0 to 5
+``MBIST_STATUS``  8:7     0 (``done`` of engines 6 and 7)
+``MBIST_STATUS``  14:9    ``fail`` of engines 0 to 5
+``MBIST_STATUS``  16:15   0 (``fail`` of engines 6 and 7)
+``MBIST_STATUS``  17      ``bist_rejected``
+``BIST``          5:0     ``done`` of engines 0 to 5
+``BIST``          7:6     0
+``BIST``          13:8    ``fail`` of engines 0 to 5
+``BIST``          15:14   0
+================  ======  ==========================================
+
+The derivative identifies itself as below.
+
+==============================  ==============  ==============
+Identifier                      ``svx_top``     ``svx_top6``
+==============================  ==============  ==============
+IDCODE (section 9.1)            0x1535_8001     0x1535_6001
+IDCODE part number              0x5358          0x5356
+``ID`` register (section 7.2)   0x5356_0001     0x5356_0002
+==============================  ==============  ==============
+
+Scan keeps four chains for each engine and four for the top, 28 in all
+on ``scan_in[27:0]`` and ``scan_out[27:0]``. Engine e uses bits 4e to
+4e+3, and the top bits 24 to 27. The rest of section 9.3 holds.
+
+13.6 Floorplan
+--------------
+
+The engines stand in two columns of three around the spine, the east
+column mirrored about the y axis, as in section 11.2. The edge margins
+of 2.916 um, the engine pitch of 89.664 um (channels of 11.634 um) and
+the spine of 52.650 um are those of the eight-engine top. The spine's
+width is set, as there, by the bump column at x = 225 um. The outline
+is derived below.
+
+======  ===============================================  ====================
+Size    Derivation                                       Value
+======  ===============================================  ====================
+width   2.916 + 87.264 + 52.650 + 87.264 + 2.916 um      233.010 um (4,315
+                                                         sites)
+height  6.336 + 2 x 89.664 + 78.030 + 6.5 um, rounded    270.270 um (1,001
+        up to the 0.270 um row grid                      rows)
+area    233.010 x 270.270 um                             62,976 um2
+======  ===============================================  ====================
+
+Both track streams enter on the west edge through the lower west
+channel, about 260 wires on M4 and M6. Stream 1's ready and the engine
+grants are decided from the pins of both streams in the same cycle
+(section 4.2), so both input registers, the ready flip-flops and the
+engines' take registers stand together at the channel's mouth. The
+requests leave through the lower east channel, and both mergers sit by
+its mouth. The hit bus enters over the spine's north end and leaves over
+its south end, with its three stages at the north end, the middle and
+the south end. The register port, TAP, scan ports, clocks and resets
+are at the south edge. clk reaches the six engines' clock pins up the
+spine under the balance rule of section 11.3.
+
+The layout holds no spare cell. A later metal-only change can use only
+the cells already placed, and a change that adds cells puts them in
+fill and decap sites.
+
+13.7 Power grid
+---------------
+
+The bump array keeps its origin at the die's lower-left corner (section
+12), so 5 x 5 = 25 bumps fall on the outline. Their rows stand at
+y = 25 to 225 um, and the highest row lies about 45 um below the north
+edge. A bump is VDD where its row and column indices sum to an even
+number, which gives 13 VDD and 12 VSS bumps. M8 and M9 carry power
+only, with the straps and landing of section 12, and the M7 power
+columns are placed as at eight engines, ten pairs over each engine.
+
+The peak power is about 143 mW, of which six engines at 22.3 mW take
+133.8 mW and the top's own logic the rest, on 0.063 mm2. The upper edge
+of the north engines lies beyond the highest bump row and is the part
+of the die farthest from a bump. The drop limits are those of section
+12: 1.9% for the top at peak power, and 3% for both levels together at
+1.25 times peak power. The measured drops are given with the
+derivative's sign-off in the targets table of the README (section 1).
