@@ -9,6 +9,7 @@ SHELL        := /bin/bash
 RESTORED     := $(shell python3 scripts/restore_mtimes.py)
 
 include tools/tools.mk
+include tools/top6.mk
 include flow/ir_sources.mk
 
 SIGNOFF      ?= signoff
