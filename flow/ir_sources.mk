@@ -16,5 +16,12 @@ $(PD_DIR)/svx_top/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(IR_SOURCE
 $(PD_DIR)/svx_engine/ir_sources.toml: $(PD_DIR)/svx_top/1_floorplan.def $(PD_DIR)/svx_engine/svx_engine.lef $(IR_SOURCES)
 	$(PYTHON) $(IR_SOURCES) engine $< --engine-lef $(PD_DIR)/svx_engine/svx_engine.lef -o $@
 
+# Bumps over the six-engine top's M9 landings. The floorplan stage
+# writes the DEF beside its database.
+$(PD_DIR)/svx_top6/1_floorplan.def: $(PD_DIR)/svx_top6/1_floorplan.odb ;
+
+$(PD_DIR)/svx_top6/ir_sources.toml: $(PD_DIR)/svx_top6/1_floorplan.def $(IR_SOURCES)
+	$(PYTHON) $(IR_SOURCES) top $< -o $@
+
 .PHONY: ir-sources
 ir-sources: $(PD_DIR)/svx_top/ir_sources.toml $(PD_DIR)/svx_engine/ir_sources.toml
