@@ -43,6 +43,14 @@ bench:
 function:
 	$(SIGNOFF) run signoff/svx_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
 
+# The same for the six-engine derivative, whose sign-off folder is its own
+.PHONY: bench-top6 function-top6
+bench-top6:
+	$(SIGNOFF) run signoff/svx_top6.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+
+function-top6:
+	$(SIGNOFF) run signoff/svx_top6.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+
 # --------------------------------------------------------------------
 # Implementation
 # --------------------------------------------------------------------
@@ -59,7 +67,7 @@ implementation: all
 # --------------------------------------------------------------------
 
 .PHONY: early check-floorplan
-early: early-svx_engine early-svx_top
+early: early-svx_engine early-svx_top early-svx_top6
 
 early-svx_engine: early-def-engine
 	$(SIGNOFF) run signoff/svx_engine.toml --early $(ENGINE_EARLY_DEF)
@@ -68,6 +76,9 @@ early-svx_engine: early-def-engine
 # the routed engine's views.
 early-svx_top: synth-top views-engine
 	$(SIGNOFF) run signoff/svx_top.toml --early $(SYNTH_DIR)/svx_top/svx_top.v
+
+early-svx_top6: synth-top6 views-engine
+	$(SIGNOFF) run signoff/svx_top6.toml --early $(TOP6_NETLIST)
 
 check-floorplan: place-engine
 	$(PYTHON) scripts/check_floorplan.py $(ENGINE_EARLY_DEF) --level engine
@@ -89,14 +100,21 @@ ci: test-model test-scripts function check-floorplan route-engine equivalence-ro
 # Sign-off
 # --------------------------------------------------------------------
 
-# The newest release, 1.2, with its engine: both are built from the RTL
-# with releases 1.0 and 1.1 on the way, and signed off whole. The earlier
-# releases are held to their hand-off digests here, and their tops'
-# whole sign-off runs are make signoff-earlier.
-.PHONY: signoff signoff-earlier
-signoff: all eco eco-1.2
+# The newest releases, 2.0 (the six-engine derivative) and 1.2, with
+# their engine: all are built from the RTL, with releases 1.0 and 1.1 on
+# the way, and signed off whole. The benches of both tops run first,
+# alone, so that their times are read on cores that nothing else takes.
+# The earlier releases are held to their hand-off digests here, and
+# their tops' whole sign-off runs are make signoff-earlier.
+.PHONY: signoff signoff-earlier bench-times
+signoff: all eco eco-1.2 top6
 	@status=0; \
+	$(MAKE) bench-times || status=1; \
 	$(SIGNOFF) run signoff/svx_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/svx_top6.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k project-checks-top6 || status=1; \
+	$(MAKE) handoff-2.0 || status=1; \
+	$(MAKE) check-handoff-2.0 || status=1; \
 	$(SIGNOFF) run signoff/svx_top_metal_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks-1.2 || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -106,6 +124,16 @@ signoff: all eco eco-1.2
 	$(MAKE) handoff-1.1 || status=1; \
 	$(MAKE) check-handoff-1.1 HANDOFF_LEAVE_OUT=ir_maps/ || status=1; \
 	exit $$status
+
+# Each top's twelve bench runs, timed by the sign-off
+BENCH_TIMES := build/bench_times
+bench-times:
+	@status=0; \
+	for config in svx_top6 svx_top_metal_eco; do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BENCH_TIMES)/$$config > $(BENCH_TIMES).$$config.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) +bench' $(BENCH_TIMES).$$config.log | sed "s/^/$$config: /" || status=1; \
+	done; exit $$status
 
 # Whole sign-off of release 1.0's and release 1.1's tops, each with its
 # project checks, and their hand-offs with the IR maps of those runs.
@@ -251,6 +279,11 @@ check-handoff-1.1:
 # Release 1.2's hand-off must equal the one of its release run (run 027).
 check-handoff-1.2:
 	$(HANDOFF_DIGEST) build/handoff --compare runs/027_handoff_1.2.digest
+
+# Release 2.0's hand-off must equal the one of its release run (run 028).
+.PHONY: check-handoff-2.0
+check-handoff-2.0:
+	$(HANDOFF_DIGEST) build/handoff-2.0 --compare runs/028_handoff_2.0.digest
 
 # ====================================================================
 # Release 1.2: metal-only change of release 1.1's top
