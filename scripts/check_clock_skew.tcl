@@ -8,6 +8,7 @@ set sdc      $::env(CHECK_SDC)
 set corner   $::env(CHECK_CORNER)
 set clock    [expr {[info exists ::env(CHECK_CLOCK)] ? $::env(CHECK_CLOCK) : "clk"}]
 set limit    [expr {[info exists ::env(CHECK_LIMIT)] ? $::env(CHECK_LIMIT) : 47.06}]
+set blocks   [expr {[info exists ::env(CHECK_BLOCKS)] ? $::env(CHECK_BLOCKS) : ""}]
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 foreach file [list $database $spef $sdc] {
@@ -141,6 +142,13 @@ foreach pin [all_registers -clock $clock -clock_pins] {
 }
 if {[llength $arrivals] == 0} {
   puts "FAIL: clock $clock reaches no sink"
+  exit 1
+}
+
+# With CHECK_BLOCKS set, the tree must reach that many block clock pins.
+set block_sinks [expr {[dict exists $groups block] ? [llength [dict get $groups block]] : 0}]
+if {$blocks ne "" && $block_sinks != $blocks} {
+  puts "FAIL: clock $clock reaches $block_sinks block clock pins, expected $blocks"
   exit 1
 }
 

@@ -8,6 +8,7 @@ set engine_spef    $::env(CHECK_ENGINE_SPEF)
 set top_spef       [expr {[info exists ::env(CHECK_TOP_SPEF)] ? $::env(CHECK_TOP_SPEF) : ""}]
 set sdc            $::env(CHECK_SDC)
 set corner         $::env(CHECK_CORNER)
+set engine_count   [expr {[info exists ::env(CHECK_ENGINES)] ? $::env(CHECK_ENGINES) : 8}]
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir        $platform_dir/lib/NLDM
 
@@ -49,8 +50,8 @@ link_design svx_top
 # --------------------------------------------------------------------
 
 set engines [get_cells -filter "ref_name == svx_engine" *]
-if {[llength $engines] == 0} {
-  puts "FAIL: no engine instance in $top_netlist"
+if {[llength $engines] != $engine_count} {
+  puts "FAIL: [llength $engines] engine instances in $top_netlist, expected $engine_count"
   exit 1
 }
 foreach engine $engines {

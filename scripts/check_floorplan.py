@@ -51,6 +51,24 @@ TOP = {
     "spine": (40.0, 56.0),
 }
 
+# Six engines in two columns of three. The tracks and requests use the
+# lower channel, since the derivative has no middle one.
+TOP_SIX = dict(
+    TOP,
+    design="svx_top6",
+    pin_edges=[(r"trk[01]_.*", "west", "channel"), (r"req[01]_.*", "east", "channel"),
+               (r"hit_in.*", "north", "spine"), (r"hit_out.*", "south", "spine"), (TOP_SOUTH, "south")],
+    scan_ports=[(f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(24, 28)],
+    engines=6,
+    spine=(52.650, 52.650),
+    die=(233.010, 270.270),
+    edge_margin=2.916,
+)
+TOPS = {8: TOP, 6: TOP_SIX}
+COUNTS = {3: "three", 4: "four"}
+# Slack in um for the outline's exact sizes
+EXACT = 0.001
+
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -258,8 +276,12 @@ def trace_chains(design, scan_ports):
     return chains, scan_flops - seen
 
 
-def check(def_path, level, lefs):
-    target = ENGINE if level == "engine" else TOP
+def along_edge(pin, edge):
+    return pin["y"] if edge in ("west", "east") else pin["x"]
+
+
+def check(def_path, level, lefs, engines=8, flow_script=None):
+    target = ENGINE if level == "engine" else TOPS[engines]
     masters, sites = {}, {}
     for lef in lefs:
         read_lef(lef, masters, sites)
@@ -268,6 +290,11 @@ def check(def_path, level, lefs):
     die = design["die"]
     print(f"{def_path}: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
           f"{len(design['components'])} components, {len(design['pins'])} signal pins")
+    if "die" in target:
+        width, height = target["die"]
+        report.result(abs(die[2] - die[0] - width) <= EXACT and abs(die[3] - die[1] - height) <= EXACT,
+                      f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um "
+                      f"({(die[2] - die[0]) * (die[3] - die[1]):,.0f} um2), target {width:.3f} x {height:.3f} um")
 
     unknown = {component["master"] for component in design["components"].values()} - masters.keys()
     report.result(not unknown, f"every master has a LEF ({len(unknown)} without)")
@@ -327,12 +354,15 @@ def check(def_path, level, lefs):
             report.result(not crossing, f"{name} halo free of rows ({len(crossing)} rows inside)")
 
     # hardened engines at the top
+    spans = {}
     if "engines" in target:
         engines = {name: component for name, component in blocks.items() if component["master"] == "svx_engine"}
         report.result(len(engines) == target["engines"], f"{len(engines)} engines placed")
         west = sorted((c for c in engines.values() if c["x"] < centre_x), key=lambda c: c["y"])
         east = sorted((c for c in engines.values() if c["x"] >= centre_x), key=lambda c: c["y"])
-        report.result(len(west) == len(east) == target["engines"] // 2, "two columns of four")
+        per_column = target["engines"] // 2
+        report.result(len(west) == len(east) == per_column,
+                      f"two columns of {COUNTS.get(per_column, per_column)}")
         report.result(all(c["orient"] == "N" for c in west) and all(c["orient"] == "FN" for c in east),
                       "west column R0, east column MY, so every port edge faces the spine")
         for column, members in (("west", west), ("east", east)):
@@ -341,22 +371,45 @@ def check(def_path, level, lefs):
             report.result(all(0 < gap <= target["channel_max"] for gap in gaps),
                           f"{column} channels {', '.join(f'{gap:.2f}' for gap in gaps)} um, "
                           f"at most {target['channel_max']}")
+            if len(boxes) > 1:
+                spans[("channel", column)] = (boxes[0][3], boxes[1][1])
         if west and east:
-            spine = placed_box(east[0], masters["svx_engine"])[0] - placed_box(west[0], masters["svx_engine"])[2]
+            west_box = placed_box(west[0], masters["svx_engine"])
+            east_box = placed_box(east[0], masters["svx_engine"])
+            spine = east_box[0] - west_box[2]
+            spans["spine"] = (west_box[2], east_box[0])
             low, high = target["spine"]
-            report.result(low <= spine <= high, f"spine {spine:.2f} um wide, target {low:.0f} to {high:.0f}")
+            if low == high:
+                report.result(abs(spine - low) <= EXACT, f"spine {spine:.3f} um wide, target {low:.3f}")
+            else:
+                report.result(low <= spine <= high, f"spine {spine:.2f} um wide, target {low:.0f} to {high:.0f}")
+        if "edge_margin" in target and west and east:
+            wanted = target["edge_margin"]
+            sides = [[placed_box(c, masters["svx_engine"])[0] - die[0] for c in west],
+                     [die[2] - placed_box(c, masters["svx_engine"])[2] for c in east]]
+            farthest = [max(margins, key=lambda margin: abs(margin - wanted)) for margins in sides]
+            report.result(all(abs(margin - wanted) <= EXACT for margin in sides[0] + sides[1]),
+                          f"engines {farthest[0]:.3f} um from the west edge and {farthest[1]:.3f} um "
+                          f"from the east edge, target {wanted:.3f}")
 
-    # pin sides
+    # pin sides, and the stretch of an edge where one is planned
     misplaced = []
     for pin_name, pin in design["pins"].items():
         if pin["x"] is None:
             misplaced.append((pin_name, "unplaced"))
             continue
         edge = pin_edge(pin, die)
-        for pattern, wanted in target["pin_edges"]:
+        for pattern, wanted, *stretch in target["pin_edges"]:
             if re.fullmatch(pattern, pin_name.replace("\\", "")):
                 if edge != wanted:
                     misplaced.append((pin_name, f"{edge}, not {wanted}"))
+                elif stretch:
+                    key = "spine" if stretch[0] == "spine" else ("channel", "west" if wanted == "west" else "east")
+                    name = "the spine" if key == "spine" else "the lower channel"
+                    low, high = spans.get(key, (None, None))
+                    where = along_edge(pin, edge)
+                    if low is None or not low <= where <= high:
+                        misplaced.append((pin_name, f"{edge} at {where:.3f} um, outside {name}"))
                 break
     report.result(not misplaced, f"pins on their planned edges ({len(misplaced)} not"
                   + (f", first {misplaced[0][0]} on {misplaced[0][1]})" if misplaced else ")"))
@@ -370,7 +423,7 @@ def check(def_path, level, lefs):
                   f"pin layers {sorted(pin_layers)} at or below {limits['top_layer']}")
     report.result(all(LAYERS.index(layer) <= top_supply for layer in design["special_layers"]),
                   f"supply layers {sorted(design['special_layers'])} at or below {limits['top_supply_layer']}")
-    flow_script = REPO / "flow" / level / "place.tcl"
+    flow_script = flow_script or REPO / "flow" / level / "place.tcl"
     setting = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", flow_script.read_text())
     report.result(bool(setting) and LAYERS.index(setting.group(2)) <= top_signal,
                   f"flow routes signals on {setting.group(1) + '-' + setting.group(2) if setting else 'nothing'}, "
@@ -392,9 +445,13 @@ def main():
     parser.add_argument("--level", choices=("engine", "top"), required=True)
     parser.add_argument("--lef", type=Path, action="append", default=[],
                         help="extra LEF, such as the engine's abstract for the top")
+    parser.add_argument("--engines", type=int, default=8, choices=sorted(TOPS),
+                        help="engine count of the top, which selects its targets")
+    parser.add_argument("--flow-script", type=Path, help="placement script that sets the routing layers")
     args = parser.parse_args()
     try:
-        report = check(args.def_file, args.level, [PLATFORM / "lef" / name for name in KIT_LEFS] + args.lef)
+        report = check(args.def_file, args.level, [PLATFORM / "lef" / name for name in KIT_LEFS] + args.lef,
+                       args.engines, args.flow_script)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 2

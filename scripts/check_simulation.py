@@ -14,16 +14,38 @@ from check_netlist import MACRO_MODELS, REPO, CheckError, run_simulation, write_
 VERDICT = re.compile(r"^CHECK (PASS|FAIL)\b.*$", re.M)
 
 
-def rtl_files():
-    design = json.loads((REPO / "design.json").read_text())
-    return [REPO / name for name in design["files"]]
+def read_design(path):
+    try:
+        design = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"design file {path}: {error}") from None
+    if not isinstance(design.get("files"), list):
+        raise CheckError(f"design file {path} has no file list")
+    return design
+
+
+def write_defines(path, defines):
+    """Macros as a source file that goes first in the file list, so that
+    the simulator command needs no option of its own for them."""
+    lines = []
+    for name, value in defines.items():
+        if not re.fullmatch(r"[A-Za-z_]\w*", name):
+            raise CheckError(f"bad macro name {name!r}")
+        lines.append(f"`define {name} {value}".rstrip())
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+    return path
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("testbench", type=Path)
     parser.add_argument("--top", required=True, help="module name of the testbench")
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of the design file")
+    parser.add_argument("--design", type=Path, default=REPO / "design.json",
+                        help="design file giving the RTL and the macros it is elaborated with")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME[=VALUE]",
+                        help="macro for every file, beside those of the design file")
     parser.add_argument("--netlist", type=Path, action="append", default=[])
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
@@ -43,9 +65,16 @@ def main():
         return 1
 
     try:
-        files = write_cell_models(arguments.work / "cells") + MACRO_MODELS
+        design = read_design(arguments.design)
+        defines = {str(name): str(value) for name, value in design.get("defines", {}).items()}
+        for item in arguments.define:
+            name, _, value = item.partition("=")
+            defines[name] = value or "1"
+        files = [write_defines(arguments.work / f"{arguments.name}_defines.sv", defines)] if defines else []
+        files += write_cell_models(arguments.work / "cells") + MACRO_MODELS
         replacements = dict(item.split("=", 1) for item in arguments.replace)
-        rtl = [Path(replacements.pop(file.name, file)) for file in rtl_files()] if arguments.rtl else []
+        rtl_files = [REPO / name for name in design["files"]]
+        rtl = [Path(replacements.pop(file.name, file)) for file in rtl_files] if arguments.rtl else []
         if replacements:
             raise CheckError(f"no RTL file {', '.join(replacements)} to replace")
         files += rtl
@@ -58,8 +87,9 @@ def main():
 
     found = [(count, text, [line for line in output.splitlines() if text in line]) for count, text in expected]
     for _, _, matches in found:
-        if matches:
-            print("\n".join(matches[:10]))
+        shown = [line for line in matches if not line.startswith("check:")]
+        if shown:
+            print("\n".join(shown[:10]))
     lines = [line for line in output.splitlines() if line.startswith("check:") or VERDICT.match(line)]
     print("\n".join(lines[-40:]))
     verdicts = VERDICT.findall(output)

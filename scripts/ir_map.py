@@ -300,6 +300,7 @@ def main():
     parser.add_argument("--engine-def", type=Path, required=True, help="final DEF of the engine")
     parser.add_argument("--out", type=Path, required=True, help="folder for the maps and summary")
     parser.add_argument("--engine-master", default="svx_engine")
+    parser.add_argument("--engines", type=int, default=8, help="engine instances the top must hold")
     parser.add_argument("--supply", type=float, default=0.7, help="supply voltage in V")
     parser.add_argument("--scale", type=float, default=1.25, help="power multiple of the maps")
     parser.add_argument("--limit", type=float, default=3.0, help="largest drop in percent of supply")
@@ -315,6 +316,9 @@ def main():
                    if entry[0] == arguments.engine_master}
         if not engines:
             raise CheckError(f"{arguments.top_def}: no {arguments.engine_master} component")
+        if len(engines) != arguments.engines:
+            raise CheckError(f"{arguments.top_def}: {len(engines)} {arguments.engine_master} components, "
+                             f"expected {arguments.engines}")
         for name, entry in engines.items():
             if entry[1] is None:
                 raise CheckError(f"{arguments.top_def}: {name} is not placed")

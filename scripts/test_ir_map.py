@@ -64,11 +64,11 @@ def make_inputs(folder, engine_line=None):
     return folder
 
 
-def run(folder, *extra):
+def run(folder, *extra, engines="2"):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "--top-ir", str(folder / "top"), "--engine-ir", str(folder / "engine"),
          "--top-def", str(folder / "top.def"), "--engine-def", str(folder / "engine.def"),
-         "--out", str(folder / "maps"), *extra],
+         "--out", str(folder / "maps"), *(["--engines", engines] if engines else []), *extra],
         capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -134,6 +134,18 @@ def test_fail_without_engine_pins(tmp_path):
     status, output = run(folder)
     assert status == 1
     assert "no row of engine instance g_engine[1].u_engine" in output
+
+
+@pytest.mark.parametrize("engines, message", [
+    ("6", "top.def: 2 svx_engine components, expected 6"),
+    (None, "top.def: 2 svx_engine components, expected 8"),
+])
+def test_fail_on_engine_count(tmp_path, engines, message):
+    folder = make_inputs(tmp_path)
+    status, output = run(folder, engines=engines)
+    assert status == 1
+    assert output.startswith("FAIL:") and message in output
+    assert not (folder / "maps").exists()
 
 
 @pytest.mark.parametrize("orient, expected", [

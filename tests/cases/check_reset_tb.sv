@@ -140,6 +140,7 @@ module check_reset_tb;
         check_controls(cycle);
     end
 
+    $display("check: svx_top elaborated with %0d engines and %0d scan chains", NUM_ENGINES, SCAN_CHAINS);
     $display("check: reset, %0d samples, %0d with an unknown control output", samples, unknown);
     if (unknown == 0)
       $display("CHECK PASS reset");

@@ -11,7 +11,18 @@ module check_top_bist_tb;
   localparam int  RESET_CYCLES    = 24;
   localparam int  BIST_TIMEOUT    = 4000;
   localparam int  STATUS_POLLS    = 8;
-  localparam int  STATUS_BITS     = 18;
+
+  // The derivative keeps the eight-engine MBIST_STATUS layout, in which
+  // the fields of engines 6 and 7 read 0.
+`ifdef SVX_SIX_ENGINES
+  localparam int  ENGINES         = 6;
+`else
+  localparam int  ENGINES         = 8;
+`endif
+  localparam int  STATUS_ENGINES  = 8;
+  localparam int  STATUS_BITS     = 2 * STATUS_ENGINES + 2;
+  localparam int  SCAN_CHAINS     = 4 * ENGINES + 4;
+  localparam logic [STATUS_ENGINES-1:0] ALL_DONE = STATUS_ENGINES'((1 << ENGINES) - 1);
 
   localparam logic [3:0] IR_CAPTURE      = 4'b0101;
   localparam logic [3:0] IR_MBIST        = 4'b1000;
@@ -59,8 +70,8 @@ module check_top_bist_tb;
   logic         trst_n;
   logic         test_mode;
   logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   svx_top dut (.*);
 
@@ -78,14 +89,18 @@ module check_top_bist_tb;
   // ------------------------------------------------------------------
 
   // Used only to count cycles. The verdict is read through the TAP.
-  wire [7:0] engine_done = {dut.\g_engine[7].u_engine .bist_done,
+  wire [ENGINES-1:0] engine_done = {
+`ifndef SVX_SIX_ENGINES
+                            dut.\g_engine[7].u_engine .bist_done,
                             dut.\g_engine[6].u_engine .bist_done,
+`endif
                             dut.\g_engine[5].u_engine .bist_done,
                             dut.\g_engine[4].u_engine .bist_done,
                             dut.\g_engine[3].u_engine .bist_done,
                             dut.\g_engine[2].u_engine .bist_done,
                             dut.\g_engine[1].u_engine .bist_done,
                             dut.\g_engine[0].u_engine .bist_done};
+  wire all_engines_done = engine_done === {ENGINES{1'b1}};
 
   // ------------------------------------------------------------------
   // TAP
@@ -148,9 +163,9 @@ module check_top_bist_tb;
   bit          instruction_fault;
   bit          timed_out;
   int          fail_engine;
-  logic [7:0]  expect_fail;
-  logic [7:0]  done;
-  logic [7:0]  fail;
+  logic [STATUS_ENGINES-1:0] expect_fail;
+  logic [STATUS_ENGINES-1:0] done;
+  logic [STATUS_ENGINES-1:0] fail;
   logic        rejected;
   logic        running;
   int          cycles;
@@ -201,7 +216,7 @@ module check_top_bist_tb;
     // cycles from the tck edge that leaves Update-DR
     cycles = 0;
     fork
-      while (engine_done !== 8'hFF && cycles < BIST_TIMEOUT) begin
+      while (!all_engines_done && cycles < BIST_TIMEOUT) begin
         @(posedge clk);
         cycles++;
       end
@@ -210,7 +225,7 @@ module check_top_bist_tb;
         instruction_fault |= captured !== IR_CAPTURE;
       end
     join
-    timed_out = engine_done !== 8'hFF;
+    timed_out = !all_engines_done;
 
     // status, once the synchronizers have passed it to the TAP
     polls = 0;
@@ -220,9 +235,9 @@ module check_top_bist_tb;
       running = status[0];
     end while (running !== 1'b0 && polls < STATUS_POLLS);
     timed_out |= running !== 1'b0;
-    done     = status[8:1];
-    fail     = status[16:9];
-    rejected = status[17];
+    done     = status[STATUS_ENGINES:1];
+    fail     = status[2*STATUS_ENGINES:STATUS_ENGINES+1];
+    rejected = status[2*STATUS_ENGINES+1];
 
     $display("check: bist done %h fail %h rejected %b running %b after %0d cycles, fail expected %h",
              done, fail, rejected, running, cycles, expect_fail);
@@ -230,7 +245,7 @@ module check_top_bist_tb;
       $display("check: instruction capture %b, expected %b", captured, IR_CAPTURE);
     if (timed_out)
       $display("check: time-out, engines done %b after %0d cycles", engine_done, cycles);
-    if (!timed_out && !instruction_fault && done === 8'hFF && fail === expect_fail && rejected === 1'b0)
+    if (!timed_out && !instruction_fault && done === ALL_DONE && fail === expect_fail && rejected === 1'b0)
       $display("CHECK PASS bist_top");
     else
       $display("CHECK FAIL bist_top");

@@ -1,0 +1,79 @@
+# ====================================================================
+# test_check_simulation.py: design file macros reach the file list
+# ====================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+SCRIPT = Path(__file__).resolve().parent / "check_simulation.py"
+REPO = SCRIPT.parent.parent
+sys.path.insert(0, str(SCRIPT.parent))
+
+import check_netlist  # noqa: E402
+
+pytestmark = pytest.mark.skipif(not check_netlist.CELL_MODELS.is_dir(),
+                                reason="the kit's cell models are not installed")
+
+# Stands in for the simulator: elaborates six engines when the first
+# file of the list defines SVX_SIX_ENGINES, as svx_pkg.sv does.
+SIMULATOR = r'''
+import sys
+files = open(sys.argv[1]).read().split()
+first = open(files[0]).read()
+engines = 6 if "`define SVX_SIX_ENGINES" in first else 8
+print(f"check: svx_top elaborated with {engines} engines and {4 * engines + 4} scan chains")
+print(f"check: {len(files)} files, testbench {files[-1].rsplit('/', 1)[-1]}")
+print("CHECK PASS reset")
+'''
+
+
+def run(tmp_path, *extra):
+    simulator = tmp_path / "simulator.py"
+    simulator.write_text(SIMULATOR)
+    testbench = tmp_path / "check_tb.sv"
+    testbench.write_text("module check_tb;\nendmodule\n")
+    done = subprocess.run(
+        [sys.executable, str(SCRIPT), str(testbench), "--top", "check_tb", "--rtl", "--name", "reset_top",
+         "--work", str(tmp_path / "work"), "--simulator", f"{sys.executable} {simulator} {{filelist}}", *extra],
+        capture_output=True, text=True, timeout=120)
+    return done.returncode, done.stdout
+
+
+def test_design_file_defines_six_engines(tmp_path):
+    status, output = run(tmp_path, "--design", str(REPO / "designs" / "svx_top6.json"),
+                         "--expect-lines", "1", "elaborated with 6 engines and 28 scan chains")
+    assert status == 0, output
+    assert output.splitlines()[-1] == "PASS: reset_top"
+    defines = tmp_path / "work" / "reset_top_defines.sv"
+    assert defines.read_text() == "`define SVX_SIX_ENGINES 1\n"
+    assert (tmp_path / "work" / "reset_top.f").read_text().splitlines()[0] == str(defines)
+
+
+def test_default_design_has_no_defines(tmp_path):
+    status, output = run(tmp_path)
+    assert status == 0, output
+    assert "elaborated with 8 engines and 36 scan chains" in output
+    assert not (tmp_path / "work" / "reset_top_defines.sv").exists()
+
+
+def test_define_option(tmp_path):
+    status, output = run(tmp_path, "--define", "SVX_SIX_ENGINES")
+    assert status == 0, output
+    assert "elaborated with 6 engines" in output
+
+
+def test_eight_engine_design_fails_the_six_engine_check(tmp_path):
+    status, output = run(tmp_path, "--expect-lines", "1", "elaborated with 6 engines and 28 scan chains")
+    assert status == 1
+    assert output.splitlines()[-1] == "FAIL: 0 lines contain 'elaborated with 6 engines and 28 scan chains', expected 1"
+
+
+def test_design_file_without_file_list_fails(tmp_path):
+    design = tmp_path / "design.json"
+    design.write_text('{"top": "svx_top"}\n')
+    status, output = run(tmp_path, "--design", str(design))
+    assert status == 1
+    assert output.startswith(f"FAIL: design file {design} has no file list")
