@@ -112,22 +112,15 @@ $(TOP6_VIEWS_DIR)/svx_top_%.lib: $(TOP6_VIEWS_IN)
 $(TOP6_VIEWS_DIR)/svx_top.%.sdc: $(TOP6_VIEWS_IN)
 	$(call run_top6_layout,$(FLOW_DIR)/top/views.tcl,top6_sdc_$*)
 
-# Netlist and parasitics as the project checks read them
+# Netlist and parasitics as the project checks read them, from the
+# rules in checks_top6.mk
 TOP6_CHECKS := $(PROJECT_DIR)/build/checks_top6
-
-$(TOP6_CHECKS)/svx_top/6_final.v: $(TOP6_PD)/6_final.odb $(CHECK_SCRIPTS)/check_database_views.tcl
-	@mkdir -p $(@D)
-	@CHECK_DATABASE=$< CHECK_NETLIST=$@ CHECK_SPEF=$(@D)/6_final.spef \
-	  $(LAYPNR) -no_init -exit -threads $(TOOL_THREADS) $(CHECK_SCRIPTS)/check_database_views.tcl > $(@D)/views.log 2>&1 \
-	  || { tail -n 20 $(@D)/views.log; exit 1; }
-
-$(TOP6_CHECKS)/svx_top/6_final.spef: $(TOP6_CHECKS)/svx_top/6_final.v
 
 # The hand-off holds the derivative with the engine it places, and the
 # IR maps of the last whole sign-off runs of both levels.
 IR_MAP_INPUTS_TOP6 := --top-ir $(PROJECT_DIR)/build/signoff/svx_top6/ir \
                       --engine-ir $(PROJECT_DIR)/build/signoff/svx_engine/ir \
-                      --top-def $(TOP6_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
+                      --top-def $(TOP6_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def --engines 6
 HANDOFF_20_DIR     := $(PROJECT_DIR)/build/handoff-2.0
 HANDOFF_20_FILES   := $(TOP6_GDS) $(TOP6_VIEWS) $(TOP6_CHECKS)/svx_top/6_final.v $(TOP6_CHECKS)/svx_top/6_final.spef \
                       $(ENGINE_ROUTED_VIEWS) $(ENGINE_SDC_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
