@@ -10,6 +10,7 @@ RESTORED     := $(shell python3 scripts/restore_mtimes.py)
 
 include tools/tools.mk
 include tools/top6.mk
+include tools/checks_top6.mk
 include flow/ir_sources.mk
 
 SIGNOFF      ?= signoff
@@ -87,14 +88,15 @@ check-floorplan: place-engine
 # Continuous integration
 # --------------------------------------------------------------------
 
-# Reference model, bench with mutants and coverage, the engine's flow
-# through placement and routing, equivalence of its routed netlist,
-# constraint checks of both levels, the floorplan targets, and the edge
-# tests of releases 1.1 and 1.2, each on the RTL before and after it.
+# Reference model, the benches of both tops with mutants and coverage,
+# the engine's flow through placement and routing, equivalence of its
+# routed netlist, constraint checks of the engine and both tops, the
+# floorplan targets, and the edge tests of releases 1.1 and 1.2, each on
+# the RTL before and after it.
 .PHONY: ci
-ci: test-model test-scripts function check-floorplan route-engine equivalence-routed-engine early \
+ci: test-model test-scripts function function-top6 check-floorplan route-engine equivalence-routed-engine early \
     eco-bench-released eco-bench eco-bench-1.1 eco-bench-1.2
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 # --------------------------------------------------------------------
 # Sign-off
