@@ -100,7 +100,7 @@
       "+test=tap",
       "+test=tables",
       "+test=bist",
-      "+test=bist +stuck_mem=g_engine[5]. +stuck_bit=9",
+      "+test=bist +stuck_mem=g_engine[0].,g_engine[5]. +stuck_bit=9",
       "+test=protocol"
     ],
     "defines": {

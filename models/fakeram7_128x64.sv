@@ -28,6 +28,20 @@ module fakeram7_128x64 (
     return 1'b0;
   endfunction
 
+  // stuck_mem may list several patterns separated by commas
+  function automatic bit named(string text, string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first && contains(text, list.substr(first, i - 1)))
+          return 1'b1;
+        first = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     read_mask = {64{1'b1}};
     stuck_bit = 0;
@@ -35,7 +49,7 @@ module fakeram7_128x64 (
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       if (stuck_bit < 0 || stuck_bit > 63)
         $fatal(1, "%m: stuck_bit %0d is outside 0 to 63", stuck_bit);
-      if (contains($sformatf("%m"), stuck_mem)) begin
+      if (named($sformatf("%m"), stuck_mem)) begin
         read_mask[stuck_bit] = 1'b0;
         $display("%m: data bit %0d stuck at 0", stuck_bit);
       end
