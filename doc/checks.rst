@@ -887,3 +887,64 @@ their hand-offs in full. The test of the option covers a file left out,
 the same list failing without the option, and a folder that the list
 does not hold.
 
+
+14 Release 2.0
+==============
+
+14.1 Checks of the six-engine top
+---------------------------------
+
+The checks of sections 3 to 9 run on the derivative ``svx_top6`` with
+release 1.0's engine and write to ``build/checks_top6/``. ``make
+project-checks-top6`` runs them all, with the targets
+``check-scan-top6``, ``check-reset-top6``, ``check-bist-top6``,
+``check-vt-top6``, ``check-skew-top6``, ``check-flat-timing-top6``,
+``check-ir-maps-top6`` and ``check-floorplan-top6``. The scripts take
+the engine count as an option (``--engines``, ``CHECK_ENGINES``,
+``CHECK_BLOCKS``) and the testbenches from the define
+``SVX_SIX_ENGINES``, with the eight-engine values as defaults, so the
+checks of the eight-engine tops read as before. The pass conditions
+differ from the eight-engine ones as the table gives.
+
+=========================  ==============================================
+Check                      Pass condition at six engines
+=========================  ==============================================
+scan shift                 28 chains from ``scan_in`` to ``scan_out``
+reset                      as section 4, and the testbench reports that
+                           it elaborated 6 engines and 28 chains
+BIST                       clean run with done 0x3F and fail 0x00 in the
+                           18-bit ``MBIST_STATUS`` layout, and a stuck
+                           bit in ``u_bank1`` of engine 0 and of engine 5
+                           reported as fail 0x01 and 0x20
+clock tree                 as section 7, and the tree reaches the clock
+                           pins of exactly six engines
+flat timing                as section 8, with exactly six engines
+IR maps                    as section 9, with exactly six engines in the
+                           top's DEF
+floorplan                  die 233.010 x 270.270 um, two columns of three
+                           engines (east column mirrored), edge margins
+                           2.916 um, channels at most 12 um, spine
+                           52.650 um, track pins on the west edge and
+                           request pins on the east edge within the
+                           lower channel, ``hit_in`` north and
+                           ``hit_out`` south over the spine, the rest on
+                           the south edge, and four top chains
+=========================  ==============================================
+
+14.2 Bad inputs
+---------------
+
+Each new or changed condition was seen to fail once. The scan check
+with 27 chains expected on the six-engine netlist printed ``FAIL: 28
+chains found, 27 expected``. The BIST check with the stuck bit decoded
+in a 14-bit status layout failed for engine 0 (fail 0x04 read, 0x01
+expected) and engine 5 (0x00 read, 0x20 expected). The floorplan check
+failed on a copy of the placed DEF with engine 1 moved up by 6 um
+(west channels 17.63 and 5.63 um), with a track pin on the east edge,
+and with a track pin in the upper channel. The reset check failed when
+the eight-engine design file was judged as the derivative (the engine
+count line is missing). The flat timing, skew and IR map checks failed
+with the engine count of the other top. The cases that need no layout
+are pytest cases in ``scripts/test_check_floorplan.py``,
+``scripts/test_check_scan_shift.py``, ``scripts/test_check_simulation.py``
+and ``scripts/test_ir_map.py``.

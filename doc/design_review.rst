@@ -275,3 +275,65 @@ L17   An AXI reset after the handshake     Section 8.2 now says that an access  
       (simulated, release 1.0 too).
 ====  ===================================  ===================================  =========================
 
+
+7 Findings on the six-engine plan
+=================================
+
+The plan of the six-engine derivative (specification, section 13) was
+worked through before its RTL was written, with concrete cases against
+the requirements. The findings below were raised, four of them serious,
+and the derivative was built as the table states. Bench runs are named
+by their plusargs in the derivative's own run list, and ``test=sectors``
+runs at the end of ``test=pipeline``.
+
+====  ===================================  ===================================  =========================
+No.   Failing case                         Fix                                  Covered by
+====  ===================================  ===================================  =========================
+D1    With the two track streams in        Both streams enter through the       bench ``test=pipeline``
+      different channels, 90 um apart and  lower west channel, and both input   (both streams on engine 2
+      joined by registers only, stream 1   registers, ready flops and the       for 36 events, every word
+      can take a second word while its     engines' take registers are fenced   taken once, requests
+      register still holds the first,      together at its mouth. Stream 1's    equal to the model's);
+      because stream 1's ready and the     ready stays one cycle, with no       placed ready path +33.6
+      engine grants read stream 0's pins   register added.                      ps (run 028)
+      in the same cycle (serious).
+D2    A shorter ``MBIST_STATUS`` at six    ``MBIST_STATUS`` and the BIST        bench ``test=bist``
+      engines (14 bits) makes a tester     status register keep the eight-      (stuck bits in engines 0
+      that reads the 18-bit layout         engine layout, and engines 6 and 7   and 5, 18-bit layout,
+      decode a stuck bit of engine 0 as    read 0. The derivative has its own   IDCODE read); project
+      done of engine 6, so engine 0        IDCODE (0x1535_6001) and ``ID``      check ``check-bist-top6``
+      passes (serious).                    (0x5356_0002).                       on the routed netlist
+D3    Eight bins of 1,024 units cover 45   Every engine is loaded with          model tests of the module
+      degrees only. With a 60-degree       ``bin_shift`` 11: 2,048-unit         map and sector ends; bench
+      sector, 2,731 of every 10,923 units  modules, bins 0 to 4 whole and bin   ``test=pipeline`` (last
+      give no request (phi0 9,000 in       5 the last 682 or 683 units.         units of every sector in
+      engine 0 maps to bin 8 and is        Requests name a module twice as      bin 5, first units past
+      dropped) (serious).                  wide in phi (specification, section  each end dropped)
+                                           13.3).
+D4    Spare cells would put unclocked      No spare cells. A later metal-only   README; layout holds no
+      flip-flops outside the scan chains   change can use only the cells in     spare cell (run 028)
+      and add cells that serve no          the layout and the fill and decap
+      function (serious).                  sites.
+D5    The spine was first given as         The spine is 52.650 um, set by the   floorplan check
+      58.482 um, which leaves out the      bump columns as at eight engines,    ``check-floorplan-top6``;
+      edge margins and gives a die over    and the die is 233.010 x 270.270 um  sign-off goal
+      the area goal.                       (62,976 um2).                        ``die_area_um2``
+D6    With window bounds ``B(e) - m`` and  The margin is clamped at the         model tests at margins 0,
+      ``B(e+1) + m`` unclamped, a margin   neighbouring sector's size when the  5,461, a sector and
+      of 65,535 wraps every window onto    bounds are formed, so a window       65,535, and the window
+      itself and phi0 0 reaches no         spans at most three sectors          compare proved against the
+      engine.                              (specification, section 13.2).       sharing rule for every
+                                                                                phi0; bench
+                                                                                ``test=pipeline`` at
+                                                                                margin 65,535
+D7    2,048 tracks an event is 341 x 6 +   The sustained bench carries its      bench ``test=workload``
+      2, so a rotation that restarts each  sector rotation across events.       (``FIGURE
+      event gives engines 0 and 1 a track                                       tracks_per_cycle``
+      more and reads about 1.497 tracks                                         1.500)
+      per cycle.
+====  ===================================  ===================================  =========================
+
+The derivative's rate has almost no margin. The sustained run takes
+6,144 tracks in 4,095 cycles, where 4,096 would still read 1.500 and the
+ideal is 4,093, so one lost engine slot more than the run shows would
+put it under the goal.

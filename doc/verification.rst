@@ -555,3 +555,99 @@ The bench has the following known weaknesses:
   drop the cut one. Case M5 therefore counts such words and reports
   them instead of failing. Both inputs still resume at the same event
   in every case run.
+
+8 Six-engine derivative
+=======================
+
+8.1 Runs
+--------
+
+The same testbench runs the derivative (specification, section 13) with
+the macro ``SVX_SIX_ENGINES`` defined, and every number that depends on
+the engine count comes from ``NUM_ENGINES``: sector bounds and sizes,
+the merger split, the engines that the directed cases aim at, the
+configuration loads (``bin_shift`` 11 at six engines, 10 at eight) and
+the present-engine bits of the status words. The derivative's run list
+is that of section 2, except that its stuck-bit run names engines 0 and
+5 (``+stuck_mem=g_engine[0].,g_engine[5].``, which the macro models
+take as a list). The cases below were added. They run at both engine
+counts unless the table says otherwise, so the eight-engine bench
+checks everything that it did before and these cases besides.
+
+=================================  ==============================================
+Case (run)                         Contents
+=================================  ==============================================
+both streams on one engine         36 events of 144 words a stream, both aimed
+(``test=pipeline``)                at engine 2 on every edge with the engine
+                                   free; each word must be taken once and the
+                                   requests must equal the model's (design
+                                   review finding D1)
+sector ends (``test=pipeline``)    tracks on the last two units of every sector
+                                   and the first two past its end, at margins 0
+                                   and 16; each lands in the last bin of its
+                                   engine or is dropped by the engine it lies
+                                   outside (D3)
+largest margin                     six engines only: margin 65,535 with every
+(``test=pipeline``)                engine mapping the whole circle, so the
+                                   requests show every engine that a track
+                                   reached (D6)
+stuck bits (``test=bist``)         fail mask in the ``BIST`` register and in the
+                                   18-bit ``MBIST_STATUS``, absent engines 0, and
+                                   the IDCODE read at the end (D2)
+edge test (``test=tap``)           six engines only: release 1.2's edge test of
+                                   section 2.3 on engines 1 and 4, with a
+                                   high-half write to absent engine 6 on H+1 to H+3 (SLVERR, read
+                                   back 0, no entry changed, start refused on
+                                   H+2); 83 cases
+absent engines (``test=tables``)   six engines only: engines 6 and 7 unmapped,
+                                   with SLVERR, read data 0, no effect and no
+                                   staging
+=================================  ==============================================
+
+The edge test runs only where the RTL holds release 1.2's refusal
+(``ACCESS_HOLDS_BIST``), that is at six engines, because the
+eight-engine RTL of the working tree is release 1.0's. Run by hand at
+eight engines it fails on exactly its 16 starts on H+2, as release 1.0
+should.
+
+8.2 Figures and time
+--------------------
+
+At six engines the workload run takes 6,144 tracks in 4,095 cycles and
+prints ``FIGURE tracks_per_cycle 1.500``, ``FIGURE engines 6`` and
+``FIGURE latency_cycles 14``. Its sector rotation is carried across
+events (design review finding D7), and the run fails below one track
+per engine every four cycles. The twelve runs took 16.9 s together in
+the simulator of the sign-off, one after another on a quiet machine,
+and the eight-engine runs 25.5 s.
+
+8.3 Bad inputs
+--------------
+
+Each new case was run once against a copy of the RTL with a fault put
+in, and failed:
+
+=================================  ==============================================
+Fault                              Failure seen
+=================================  ==============================================
+stream 1's ready ignores stream    the first stream-1 word of an event is lost
+0's take                           and ``req0`` misses a module, at both counts
+14-bit ``MBIST_STATUS``            ``bist_rejected`` read at bit 13, the status
+                                   after BIST 0x000030FE against 0x0002427E
+``BIST`` register fail bits packed 0x0000087F against 0x0000213F
+engine keeps ``dphi <= width``     engine 3 keeps a module for the track just
+                                   past its sector end
+window clamp removed               engines far from home answer for tracks
+rotation restarted each event      4,100 cycles, 1.499 tracks per cycle, and the
+                                   run fails
+H+2 refusal removed                the edge test fails on exactly its 17 H+2
+                                   starts, the engine-6 access among them
+=================================  ==============================================
+
+8.4 Weaknesses
+--------------
+
+The sustained rate has no margin: one engine slot lost more than the
+run shows would put the figure under 1.5. The largest-margin case makes
+every engine map the whole circle, so it judges the distributor's
+sharing and not the engines' keep rule at that margin.
