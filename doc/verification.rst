@@ -619,7 +619,9 @@ prints ``FIGURE tracks_per_cycle 1.500``, ``FIGURE engines 6`` and
 events (design review finding D7), and the run fails below one track
 per engine every four cycles. The twelve runs took 16.9 s together in
 the simulator of the sign-off, one after another on a quiet machine,
-and the eight-engine runs 25.5 s.
+and the eight-engine runs 25.5 s. In the derivative's first whole
+sign-off run (run 028) its twelve runs took 21.1 s, against the limit
+of 40 s. The largest ``LATENCY`` over all runs is 20 cycles.
 
 8.3 Bad inputs
 --------------

@@ -55,8 +55,15 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 018  top     repaired    +4.5      0        +9.3     0                0    83,863 um2, 2,978 um2
 025  top     ECO 1.1     +4.6      0        +9.3     n/a              0    83,863 um2, 2,978 um2
 027  top     metal 1.2   +4.6      0        +9.3     n/a              0    83,863 um2, 2,978 um2
+028  top6    placement   +33.6     0        -5.3     3 edges          n/a  62,976 um2, 2,367 um2
+028  top6    clock tree  +15.4     0        +5.6     n/a              n/a  62,976 um2, 2,448 um2
+028  top6    routed      +37.7     0        +1.8     0                0    62,976 um2, 2,475 um2
+028  top6    repaired    +31.7     0        +10.1    0                0    62,976 um2, 2,488 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
+Run 028 is the six-engine derivative (``top6``), built from its own
+floorplan and placement with the eight-engine top's later stages; its
+placement row is the second placement, which the committed scripts make.
 Run 025 is the ECO of release 1.1 on the routed top of run 018: four
 cells added, seven nets routed again and no cell moved, read in the
 router's session like the repaired row above it. Run 026, the release
