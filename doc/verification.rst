@@ -636,7 +636,7 @@ stream 1's ready ignores stream    the first stream-1 word of an event is lost
 0's take                           and ``req0`` misses a module, at both counts
 14-bit ``MBIST_STATUS``            ``bist_rejected`` read at bit 13, the status
                                    after BIST 0x000030FE against 0x0002427E
-``BIST`` register fail bits packed 0x0000087F against 0x0000213F
+packed ``BIST`` fail bits          0x0000087F against 0x0000213F
 engine keeps ``dphi <= width``     engine 3 keeps a module for the track just
                                    past its sector end
 window clamp removed               engines far from home answer for tracks
