@@ -120,6 +120,14 @@ section 5). Lines reached 99.4% and branches 99.1%. The engine's whole
 run in the same checkout, which the levels check reads, passed with 30
 checks.
 
+The release bars (``signoff run --release``) then ran on the same
+databases with the machine to itself, in 24.4 minutes, and passed with
+32 checks: the planted VDD-VSS short was caught by lvs (``1 shorts: VDD
+to VSS``) and placed by the triage (``VSS to VDD on M6 at (80.416,
+8.388) um``), the record compared 19 figures with the first run's, and
+the mutants gave the same verdicts (30 of 30, 19 of 20, the same
+survivor). The bench's twelve runs took 22.0 s there.
+
 6 Project checks and hand-off
 =============================
 
@@ -150,7 +158,12 @@ digest list is ``runs/028_handoff_2.0.digest``.
 ===================================
 
 The sign-off refused ``--release`` together with ``--record``, so the
-first whole run and the release bars are separate runs. While the
+first whole run and the release bars are separate runs. ``make
+signoff`` has not yet run from a fresh clone with the derivative, so its
+time and the comparison with this record are open, and the digest list
+``runs/028_handoff_2.0.digest`` comes from the hand-off of this
+checkout. The hand-off of release 1.2, rebuilt here after the check
+scripts gained the engine count, still equals its digest list. While the
 project checks were developed, one make run with the derivative's
 results folder pointed at a scratch folder that held links to the
 eight-engine top's databases rebuilt the derivative there, and its
