@@ -163,7 +163,13 @@ signoff`` has not yet run from a fresh clone with the derivative, so its
 time and the comparison with this record are open, and the digest list
 ``runs/028_handoff_2.0.digest`` comes from the hand-off of this
 checkout. The hand-off of release 1.2, rebuilt here after the check
-scripts gained the engine count, still equals its digest list. While the
+scripts gained the engine count, still equals its digest list.
+
+``make ci`` passed (12 targets) in a fresh clone of commit 6860fa7 with
+an empty HOME in 15.9 minutes. ``make top6`` then ran in that clone in
+4.2 minutes, on the engine that CI had routed there, and its synthesized
+netlist and its floorplan, placed and final DEFs and netlist equal this
+checkout's byte for byte. While the
 project checks were developed, one make run with the derivative's
 results folder pointed at a scratch folder that held links to the
 eight-engine top's databases rebuilt the derivative there, and its
