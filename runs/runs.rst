@@ -64,6 +64,8 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 Run 028 is the six-engine derivative (``top6``), built from its own
 floorplan and placement with the eight-engine top's later stages; its
 placement row is the second placement, which the committed scripts make.
+Run 029, the release run of 2.0, built every release again from a fresh
+clone with the same databases and figures, and has no rows of its own.
 Run 025 is the ECO of release 1.1 on the routed top of run 018: four
 cells added, seven nets routed again and no cell moved, read in the
 router's session like the repaired row above it. Run 026, the release
