@@ -138,4 +138,7 @@ time here was not looked into.
 
 The six-engine top's DRC rests on the sign-off's sample of 135 of its
 672 windows, as in run 028. Its rate has no margin (6,144 tracks in
-4,095 cycles). No CI run was made beside this run.
+4,095 cycles). No CI run shared the machine with this run. After it,
+``make ci`` passed (12 targets) in a fresh clone of commit 330e132,
+which adds this record's first version, with an empty HOME, in 21.0
+minutes.
