@@ -158,11 +158,11 @@ digest list is ``runs/028_handoff_2.0.digest``.
 ===================================
 
 The sign-off refused ``--release`` together with ``--record``, so the
-first whole run and the release bars are separate runs. ``make
-signoff`` has not yet run from a fresh clone with the derivative, so its
-time and the comparison with this record are open, and the digest list
-``runs/028_handoff_2.0.digest`` comes from the hand-off of this
-checkout. The hand-off of release 1.2, rebuilt here after the check
+first whole run and the release bars are separate runs. In this run
+``make signoff`` did not run from a fresh clone with the derivative,
+and the digest list ``runs/028_handoff_2.0.digest`` comes from the
+hand-off of this checkout. Run 029 made that fresh-clone run, with the
+same figures and a hand-off equal to the list. The hand-off of release 1.2, rebuilt here after the check
 scripts gained the engine count, still equals its digest list.
 
 ``make ci`` passed (12 targets) in a fresh clone of commit 6860fa7 with
