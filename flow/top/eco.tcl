@@ -186,14 +186,13 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $slew_before > 0} {
 }
 
 # --------------------------------------------------------------------
-# Final database and timing
+# Repaired database and timing
 # --------------------------------------------------------------------
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db      $results_dir/6_final.odb
-write_def     $results_dir/6_final.def
-write_verilog $results_dir/6_final.v
+# The database is written ahead of extraction, which drops the router's
+# patches. The input stage trim (trim.tcl, trim_apply.tcl) reads it and
+# writes the final database.
+write_db $results_dir/6_eco.odb
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_latency -scenes slow
@@ -202,7 +201,7 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 report_checks -path_delay min -scenes shift_slow -group_path_count 3 -format end
 report_checks -path_delay max -scenes bist_slow -group_path_count 3 -format end
-report_stage 6_final
+report_stage 6_eco
 puts [format "eco: setup %.1f to %.1f ps, hold %.1f to %.1f ps, slew or load misses %d to %d" \
   $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]] \
