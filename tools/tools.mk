@@ -321,6 +321,8 @@ equivalence-routed-engine: $(EQ_ROUTED_DIR)/report.json
 # --------------------------------------------------------------------
 
 TOP_FINAL            := $(TOP_PD)/6_final.odb $(TOP_PD)/6_final.def $(TOP_PD)/6_final.v
+TOP_ECO              := $(TOP_PD)/6_eco.odb
+TOP_TRIM             := $(TOP_PD)/6_trim.tcl
 TOP_GDS              := $(TOP_PD)/6_final.gds
 TOP_ROUTE_PICTURE    := $(PROJECT_DIR)/doc/images/svx_top_1125_route.png
 TOP_SHARED           := $(FLOW_DIR)/top/shared.tcl
@@ -333,9 +335,18 @@ $(TOP_PD)/4_cts.odb: $(TOP_PD)/3_place.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW
 $(TOP_PD)/5_route.odb: $(TOP_PD)/4_cts.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/route.tcl
 	$(call run_layout,$(TOP_LEVEL),$(FLOW_DIR)/top/route.tcl,top_route)
 
-# The last misses are repaired on the routed database.
-$(TOP_FINAL) &: $(TOP_PD)/5_route.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/eco.tcl
+# The last misses are repaired on the routed database. The input stage
+# trim then chooses slower flavours of its clock buffers where a port
+# register still misses setup, and puts them into a fresh copy of the
+# repaired database: the swap moves no cell and no wire.
+$(TOP_ECO): $(TOP_PD)/5_route.odb $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/eco.tcl
 	$(call run_layout,$(TOP_LEVEL),$(FLOW_DIR)/top/eco.tcl,top_eco)
+
+$(TOP_TRIM): $(TOP_ECO) $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/trim.tcl
+	$(call run_layout,$(TOP_LEVEL),$(FLOW_DIR)/top/trim.tcl,top_trim)
+
+$(TOP_FINAL) &: $(TOP_ECO) $(TOP_TRIM) $(TOP_ENGINE_VIEWS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_SHARED) $(FLOW_DIR)/top/trim_apply.tcl
+	$(call run_layout,$(TOP_LEVEL),$(FLOW_DIR)/top/trim_apply.tcl,top_trim_apply)
 
 # The engines come from their own GDS, and only their SRAMs stay empty.
 $(TOP_GDS): $(TOP_PD)/6_final.def $(ENGINE_GDS) $(ENGINE_ROUTED)/svx_engine.lef $(PROJECT_DIR)/scripts/top_gds.py
@@ -349,10 +360,11 @@ $(TOP_ROUTE_PICTURE): $(TOP_PD)/6_final.def $(PROJECT_DIR)/scripts/layout_pictur
 	$(PYTHON) $(PROJECT_DIR)/scripts/layout_picture.py $< $@ --lef $(ENGINE_ROUTED)/svx_engine.lef \
 	  --show M6 --show M7
 
-.PHONY: cts-top route-top eco-top gds-top picture-top-route
+.PHONY: cts-top route-top eco-top trim-top gds-top picture-top-route
 cts-top:           $(TOP_PD)/4_cts.odb
 route-top:         $(TOP_PD)/5_route.odb
-eco-top:           $(TOP_FINAL)
+eco-top:           $(TOP_ECO)
+trim-top:          $(TOP_FINAL)
 gds-top:           $(TOP_GDS)
 picture-top-route: $(TOP_ROUTE_PICTURE)
 
