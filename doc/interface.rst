@@ -161,8 +161,11 @@ table window engines       0 to 7                         0 to 5, engine numbers
                                                           15:14 read 0
 ``MBIST_STATUS``           18 bits, ``done`` 8:1,         same layout, bits 8:7 and
                            ``fail`` 16:9                  16:15 read 0
-``MARGIN``                 above half a sector,           every value defined
-                           undefined
+``MARGIN``                 every value defined            every value defined
+                           (specification, section 4.1;
+                           earlier texts called a
+                           margin above half a sector
+                           undefined)
 request ``sector`` field   0 to 7                         0 to 5
 request ``module``         1,024 phi units wide, 32       2,048 phi units wide, 24
                            entries a layer                entries a layer, the last bin

@@ -605,10 +605,12 @@ absent engines (``test=tables``)   six engines only: engines 6 and 7 unmapped,
 =================================  ==============================================
 
 The edge test runs only where the RTL holds release 1.2's refusal
-(``ACCESS_HOLDS_BIST``), that is at six engines, because the
-eight-engine RTL of the working tree is release 1.0's. Run by hand at
-eight engines it fails on exactly its 16 starts on H+2, as release 1.0
-should.
+(``ACCESS_HOLDS_BIST``). In release 2.0's tree that was at six engines
+only, because its eight-engine RTL was release 1.0's; run by hand at
+eight engines on that RTL, the test failed on exactly its 16 starts on
+H+2, as release 1.0 should. The 1.125 GHz grade sets
+``ACCESS_HOLDS_BIST`` at eight engines as well, so in the present tree
+the edge test runs at both engine counts (section 9.1).
 
 8.2 Figures and time
 --------------------
