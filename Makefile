@@ -116,7 +116,7 @@ bench-times:
 	  grep -E '^(PASS|FAIL) +bench' $(BENCH_TIMES)/svx_top_1125.log || status=1; exit $$status
 
 # The hand-off must equal the one of the release run.
-HANDOFF_DIGEST_LIST ?= runs/handoff_3.0.digest
+HANDOFF_DIGEST_LIST ?= runs/031_handoff_3.0.digest
 HANDOFF_DIGEST       = $(PYTHON) scripts/handoff_digest.py --root $(CURDIR)
 .PHONY: check-handoff
 check-handoff:
