@@ -948,3 +948,47 @@ with the engine count of the other top. The cases that need no layout
 are pytest cases in ``scripts/test_check_floorplan.py``,
 ``scripts/test_check_scan_shift.py``, ``scripts/test_check_simulation.py``
 and ``scripts/test_ir_map.py``.
+
+15 Release 3.0
+==============
+
+15.1 Checks of the 1.125 GHz grade
+----------------------------------
+
+The checks of sections 3 to 9 run on the grade's final databases and
+netlists, ``svx_engine_1125`` and ``svx_top_1125``, and write to
+``build/checks_1125/``. ``make project-checks`` runs them all. Flat
+timing reads the netlists and parasitics of the last whole sign-off run
+of each level, and the IR maps the drop files of those runs. Two checks
+are added: ``check-pins`` (``release_pins.py``) compares every signal
+pin of both routed DEFs with release 1.0's pin shapes in ``flow/pins/``,
+and ``check-floorplan`` reads the starting utilization from the DEF
+before placement. The pass conditions that differ from release 1.0's
+are in the table.
+
+=========================  ==============================================
+Check                      Pass condition of the grade
+=========================  ==============================================
+clock tree                 every register on a port path, and every
+                           engine clock pin, within 44.4 ps of the mean
+                           arrival at SS and at FF (5% of 0.888888 ns)
+flat timing                as section 8, at the grade's period
+pins                       every signal pin of the engine (416) and the
+                           top (1,229) equal in name, layer and
+                           rectangle to release 1.0's
+floorplan, engine          starting utilization from ``2_scan.def``
+                           within 50% to 56%, and release 1.0's outline;
+                           the placed figure is printed beside it
+=========================  ==============================================
+
+The scan, reset, BIST, SLVT and IR conditions are those of sections 3
+to 6 and 9. Run 031 gives the results.
+
+15.2 Bad inputs
+---------------
+
+The skew check failed on the grade's first routed engine, whose SRAM
+read clock arrived 52.0 ps after the mean (run 030). The floorplan check
+failed when given the placed DEF as the starting one (starting
+utilization 56.8%, run 031). The pin check fails on a pin moved by 1 nm
+(``scripts/test_release_pins.py``).

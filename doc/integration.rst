@@ -641,7 +641,7 @@ Item                       Release 1.2             Release 3.0
 ``axi_clk`` period         1.882352 ns             1.777776 ns
 reset and scan port bound  941.176 ps              888.888 ps
 Liberty views              release 1.2's           the grade's own
-peak power                 189.0 mW, measured      above 200 mW, estimated
+peak power                 189.0 mW, measured      200.8 mW, measured
 hand-off folder            as in section 11        ``build/handoff-3.0``
 =========================  ======================  ========================
 
@@ -673,11 +673,19 @@ grade's own routed layout, and the chip must time the block with them.
 The clock means and reference registers of section 4 were measured on
 release 1.2 and do not apply to the grade.
 
+One clock buffer of the top's input stage, ``input_skew11710``, which
+clocks eight of the distributor's track registers, is the LVT flavour of
+the buffer that the clock tree stage placed (run 031). It has the same
+footprint and pins, so no cell, wire or pin moved; it delays those
+registers' clock by about 7 ps, within the 44.4 ps limit, and the
+grade's Liberty views include it.
+
 14.3 Power and drop
 -------------------
 
-The grade's peak power is estimated above 200 mW, against the 189.0 mW
-of release 1.2, because dynamic power grows with the clock and the
+The grade's peak power is 200.8 mW in the sign-off of run 031 (top
+with eight engines), against the 189.0 mW of release 1.2, and so above
+200 mW as estimated, because dynamic power grows with the clock and the
 added SLVT cells leak more (specification, section 14.7). The drop
 limits of section 10 stay, 1.9% for the top and 0.5% for the engine at
 peak power. The block must be fed at every bump as in section 3.3. The

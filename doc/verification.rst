@@ -683,6 +683,15 @@ which passed all 29 of its checks. The engine's bench places it in the
 top as all eight engines and uses the first eleven runs of section 2,
 without ``test=protocol``.
 
+Run 031 ran the whole sign-off of both levels on the final layouts. The
+top passed all 32 of its checks, among them the twelve runs on the
+routed netlist (``gatesim``, 24 of 24 items), equivalence of the RTL
+with the synthesized and the routed netlists, and mutants and coverage
+with the figures below; the engine passed all 30. The twelve runs took
+36.0 s of simulation together when timed alone at the start of ``make
+signoff``, and 36.9 s in the recording run, against 28.8 s in run 030
+and the limit of 40 s.
+
 9.2 Results
 -----------
 
@@ -796,10 +805,13 @@ engine, control  106     ``svx_helix.sv:110``, reset of ``product_valid``
 
 The following are not covered for the grade:
 
-* The top's gate-level runs, equivalence, timing and layout checks were
-  not part of its run, so the refusal and the edge test of run 030 were
-  checked on the RTL only, and this section reports nothing from those
-  checks.
+* The tables of section 9.2 are those of run 030, on the RTL. Run 031
+  repeated the bench, mutants and coverage with the same verdicts,
+  coverage counts,
+  survivors and engine and latency figures; its per-run times and the
+  directed checks' counts were not read again.
+* The bench's margin to its 40 s limit is about 3 s on the machine of
+  run 031 (section 9.1).
 * No run uses a margin above half a sector at eight engines. The random
   runs draw margins of 100 to 4,000 units against a half sector of
   4,096, and the largest-margin case of section 8.1 runs at six engines

@@ -63,10 +63,15 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 030  top     placement   +30.3     0        -6.3     2 edges          n/a  83,863 um2
 030  top     routed      +10.0     0        -24.6    0                0    83,863 um2
 030  top     repaired    -8.2      -8.2     +9.2     0                0    83,863 um2
+031  top     trimmed     -2.0      -2.0     +9.2     0                0    83,863 um2
 028  top6    repaired    +31.7     0        +10.1    0                0    62,976 um2, 2,488 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
-Run 030 is the 1.125 GHz grade: its rows are the flow's own figures of
+Run 031 is the grade's top with one input stage clock buffer of the
+repaired database swapped for its LVT flavour (row trimmed, the flow's
+extraction; the sign-off reads +5.1 ps), built again from an empty
+``build/`` with run 030's figures in every other row, and the release
+of 3.0. Run 030 is the 1.125 GHz grade: its rows are the flow's own figures of
 the committed scripts, the engine's with the SRAM clock buffer for each
 pin (its sign-off reads +12.3 ps). Run 028 is the six-engine derivative (``top6``), built from its own
 floorplan and placement with the eight-engine top's later stages; its

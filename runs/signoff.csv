@@ -71,11 +71,11 @@ svx_top_1125,core_area_um2,83223.4
 svx_top_1125,die_area_um2,83862.6
 svx_top_1125,excepted_endpoints,772
 svx_top_1125,exceptions,14
-svx_top_1125,hold_slack_ns,0.007505
+svx_top_1125,hold_slack_ns,0.007513
 svx_top_1125,max_delays_ns,0.888888
 svx_top_1125,period_ns,0.888888
 svx_top_1125,power_mw,200.841
-svx_top_1125,setup_slack_ns,-0.000696
+svx_top_1125,setup_slack_ns,0.005094
 svx_top_1125,synth_cells,9521
 svx_top_1125,timed_endpoints,23559
 svx_top_1125,tracks_per_engine_cycle,0.25
