@@ -186,3 +186,27 @@ by 1 nm (``scripts/test_release_pins.py``).
 * The first whole sign-off of the trimmed top was cut off with its
   session, after 12 checks had passed. Nothing of it was kept; the runs
   of section 4 are complete runs made again from an empty ``build/``.
+
+8 Release bars
+==============
+
+The sign-off's release bars ran on the databases of section 3, each with
+the machine to itself and its own output folder:
+
+* ``svx_engine_1125``: SIGNOFF PASS, 30 checks, in 12.5 minutes.
+  Mutants: all modules 30 of 30 caught (one other proved equivalent),
+  control 18 of 20 (survivors 92, ``svx_engine_issue.sv:133``, and 106,
+  ``svx_helix.sv:110``).
+* ``svx_top_1125``: SIGNOFF PASS, 32 checks, in 25.0 minutes, with the
+  figures of section 4. Mutants: all modules 28 of 30 caught (two others
+  proved equivalent; survivors 4, ``svx_merge.sv:142``, and 9,
+  ``svx_latency_monitor.sv:45``), control 19 of 20 (three proved
+  equivalent; survivor 106, ``svx_engine.sv:449``). The planted VDD-VSS
+  short on an engine strap was caught by the LVS shorts check, and its
+  triage printed ``VSS to VDD on M6 at (80.416, 8.388) um``. The twelve
+  bench runs took 29.4 s of simulation.
+
+The bench took 36.0 s when timed alone at the start of section 3's
+``make signoff`` and 29.4 s in the top's release bars, also alone, on
+the same inputs, so the machine's speed varied by about a fifth within
+this session.
