@@ -207,6 +207,29 @@ the machine to itself and its own output folder:
   bench runs took 29.4 s of simulation.
 
 The bench took 36.0 s when timed alone at the start of section 3's
-``make signoff`` and 29.4 s in the top's release bars, also alone, on
-the same inputs, so the machine's speed varied by about a fifth within
-this session.
+``make signoff`` and 29.4 s on the same inputs in the top's release
+bars, where the run's other checks shared the machine, so the cores'
+speed varied by a fifth or more within this session.
+
+9 Release run from a fresh clone
+================================
+
+Release 3.0 is commit 7c848d8. ``make signoff`` ran in a fresh clone of
+it with ``build/`` empty, in 66.9 minutes, and exited 0. The clone lay
+outside the project's folder, so the sign-off's lock check had no locked
+copy to compare and read N/A there; the other checks ran as in the
+working checkout. The figures
+equal those of sections 3 to 5, and the README's:
+
+* the trim chose ``input_skew11710`` as LVT, and the flow read setup
+  -2.0 ps and hold +9.2 ps;
+* ``svx_engine_1125``: SIGNOFF PASS, 29 checks, setup +12.3 ps, hold
+  +7.5 ps, 23.6 mW;
+* ``svx_top_1125``: SIGNOFF PASS, 31 checks, setup +5.1 ps, hold
+  +7.5 ps, 200.8 mW, 2.25 tracks per ns;
+* every project check passed with the figures of section 5;
+* the hand-off equals ``runs/031_handoff_3.0.digest`` (25 of 25 files).
+
+The bench, timed alone at its start, took 28.7 s of simulation.
+``make signoff-earlier`` ran at the same time in another clone, at the
+lowest priority (section 10).
