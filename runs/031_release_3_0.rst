@@ -233,3 +233,7 @@ equal those of sections 3 to 5, and the README's:
 The bench, timed alone at its start, took 28.7 s of simulation.
 ``make signoff-earlier`` ran at the same time in another clone, at the
 lowest priority (section 10).
+
+``.ci/run`` passed in a fresh clone of commit 7c848d8 with an empty
+HOME: ``ci: 7 passed, 0 failed`` in 617 s, while ``make
+signoff-earlier`` ran at the lowest priority in another clone.
