@@ -237,3 +237,32 @@ lowest priority (section 10).
 ``.ci/run`` passed in a fresh clone of commit 7c848d8 with an empty
 HOME: ``ci: 7 passed, 0 failed`` in 617 s, while ``make
 signoff-earlier`` ran at the lowest priority in another clone.
+
+10 Earlier releases
+===================
+
+``make signoff-earlier`` ran in a clone of the working checkout at
+commit 5295484, whose ``make/earlier.mk`` is that of release 3.0, with
+an empty ``build/`` and at the lowest priority (``nice -n 19``), beside
+the runs of sections 3 and 4. It was stopped after 75 minutes, while
+its first sign-off ran, so that the release bars of section 8 had the
+machine to themselves; by then it had built releases 1.0, 1.1, 1.2 and
+2.0 from the RTL. It was then started again on those builds, again at
+the lowest priority and beside the release run of section 9 and CI,
+and exited 0 after 108.8 minutes:
+
+* ``svx_engine`` SIGNOFF PASS (29 checks), ``svx_top6`` SIGNOFF PASS
+  (31 checks) and ``svx_top_metal_eco``, the 1.2 top, SIGNOFF PASS (32
+  checks); the lock check read N/A in each, as the clone lay outside the
+  project's folder;
+* every project check of the six-engine top and of the 1.2 top passed,
+  and the 1.2 top's masks differ from release 1.1 in V1 alone;
+* the hand-offs of 2.0 and 1.2 equal their digest lists (25 of 25
+  files each), and those of 1.0 and 1.1 theirs with the IR maps left
+  out (20 of 20 each). Their IR maps come from the whole runs of the
+  1.0 and 1.1 tops, which ``make signoff-earlier-1.0`` makes, so the
+  two hand-offs printed ``FAIL`` for the missing drop files, and the
+  target still exited 0, as release 2.0's make has it.
+
+Neither time is that of a run from empty on a quiet machine, so they
+cannot be set against the 93.3 and 77.9 minutes of runs 029 and 027.
