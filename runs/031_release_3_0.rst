@@ -266,3 +266,10 @@ and exited 0 after 108.8 minutes:
 
 Neither time is that of a run from empty on a quiet machine, so they
 cannot be set against the 93.3 and 77.9 minutes of runs 029 and 027.
+
+``make signoff-earlier-1.0`` then ran in the same clone, on the same
+builds and at the lowest priority, and exited 0 after 76.4 minutes: the
+1.0 top gave SIGNOFF PASS (31 checks) and the 1.1 top SIGNOFF PASS (32
+checks), the lock check again N/A; every project check of both passed,
+and both hand-offs, IR maps included, equal their digest lists (25 of
+25 files each).
