@@ -171,7 +171,8 @@ does.
   latest tags and from a saturating count of the events that the other
   stream opened, so a stream may open its next event while the other
   still drops, and a second reset during a drop still brings both
-  inputs to the same event. The testbench's ``test=protocol`` run
+  inputs to the same event while the tags follow the specification,
+  section 2.2. The testbench's ``test=protocol`` run
   resets twice, the second time while one input drops, and checks
   this.
 * The drop of a stream is the newest event opened by either stream
@@ -445,9 +446,9 @@ The model decides the following points:
 
 * ``z_L`` is kept to 19 bits. A wrapped value lies beyond 221,184 units
   and so outside every ``zspan``, so the wrap never changes a result.
-* A merge entry takes the tag of the track that first wrote it in the
-  event. On a tag mismatch a request can therefore carry the tag of
-  stream 1.
+* Every request of an event carries the event's tag, the tag of the
+  last word of stream 0 (specification, section 2.2), whatever the tags
+  of its tracks.
 * The empty words of an engine and of a port carry only ``last``,
   ``empty`` and the tag. Every other field is 0.
 * A merger takes its engines in index order, and the ``sector`` field
@@ -458,20 +459,24 @@ The model decides the following points:
 5.3 Tests
 ---------
 
-``test_svx_model.py`` holds 30 cases. In 23 of them the expected values
-were worked out by hand from the formulas. There is at least one case
-for each formula, and cases for the merge union, an empty event, a
-shared and an unshared track, the drain order, the last and empty
-words, event order with a discarded word, and a tag mismatch. The other
-seven cover a BIST start against an access as release 1.2 gives it in
+``test_svx_model.py`` holds 46 cases. Twenty-six cover the steps at
+eight engines, most of them with expected values worked out by hand
+from the formulas. There is at least one case for each formula, and
+cases for the merge union, an empty event, a shared and an unshared
+track, the drain order, the last and empty words, event order with a
+discarded word, a tag mismatch, and the requests of an event whose
+tracks carry other tags than its own. Thirteen cover six engines and
+the BIST status layout at both sizes (specification, section 13). The
+other seven cover a BIST start against an access as release 1.2 gives it in
 the specification, section 9.2: the arrival edge after the start's
 synchronizer, the result on every edge from H to H+10 for a table
 access and for each other kind of access (the start, the access's
 response and ``run`` after it), and the refusal on H+2 alone by every
 access that is answered at once. Changing the row of the write of
-``run`` 1 to release 1.1's result makes one case fail. The run takes
-0.2 s. Each of
-twelve deliberate changes to the model (floor against truncation, the
+``run`` 1 to release 1.1's result makes one case fail, and giving a
+request its entry's tag in place of the event's makes
+``test_requests_carry_event_tag`` fail. Each of twelve deliberate
+changes to the model (floor against truncation, the
 saturation of ``cbin``, the rounding of ``zspan/2``, the module order,
 the last flag, the sharing bound and others) made at least one case
 fail. Reading ``p_cc[15:8]`` in place of ``{0, p_cc[14:8]}`` is not

@@ -236,8 +236,7 @@ ranges does the following:
 * if the entry is live, it is replaced by the union: the minimum of the
   two ``lo`` fields and the maximum of the two ``hi`` fields, for strips
   and z alike;
-* otherwise it is written with the new ranges, the event's tag and the
-  module;
+* otherwise it is written with the new ranges and the module;
 * the touched bit is set on the edge at which the write commits.
 
 Updates to one engine are applied in the order of its tracks and, within
@@ -253,13 +252,14 @@ The distributor sends every engine an end-of-event strobe with the
 event's bank and tag (section 4.4). Once no track of that bank is left
 in the engine's pipeline, the engine reads the bank in module order,
 skipping modules whose touched bit is clear. It sends one request per
-touched module, with the entry's tag, module and ranges and the
-configured ``sector_index``. The last request of the event has ``last``
-set. An engine with no touched module sends one word with ``last`` and
-``empty`` set and the strobe's tag. The touched bits are cleared as the
-entries are read, and the bank is then released to the distributor.
-Strobes are served in the order received. A second strobe that arrives
-while the first is drained waits.
+touched module, with the strobe's tag, the entry's module and ranges and
+the configured ``sector_index``. Every word of the event therefore
+carries the event's tag (section 2.2). The last request of the event has
+``last`` set. An engine with no touched module sends one word with
+``last`` and ``empty`` set and the strobe's tag. The touched bits are
+cleared as the entries are read, and the bank is then released to the
+distributor. Strobes are served in the order received. A second strobe
+that arrives while the first is drained waits.
 
 4 Input stage and distributor
 =============================

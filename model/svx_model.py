@@ -394,7 +394,7 @@ def drain(entries: Dict[int, MergeEntry], sector_index: int,
     words = []
     for module in sorted(entries):
         entry = entries[module]
-        words.append(Request(last=0, empty=0, tag=entry.tag, sector=sector_index,
+        words.append(Request(last=0, empty=0, tag=event_tag, sector=sector_index,
                              module=module, strip_lo=entry.strip_lo,
                              strip_hi=entry.strip_hi, z_lo=entry.z_lo,
                              z_hi=entry.z_hi))

@@ -347,6 +347,21 @@ def test_tag_mismatch():
     assert decoded(result.ports[1]) == [Request(last=1, empty=1, tag=9)]
 
 
+def test_requests_carry_event_tag():
+    # stream 1's track and stream 0's first track differ from the event's tag
+    geometry = {0: {22: GeometryEntry(640, 0, 0x100, 0x100)},
+                5: {2: GeometryEntry(40960, 0, 0x100, 0x100)}}
+    extender = RoadExtender(tables(geometry=geometry))
+    stream0 = [word(tag=187, phi0=700, z0=100), end(87)]
+    stream1 = [word(last=1, tag=109, phi0=40970, z0=100)]
+    result = extender.run(stream0, stream1)
+    assert result.tag_mismatch
+    assert decoded(result.ports[0]) == [
+        Request(1, 0, 87, 0, 22, 50, 70, 80, 120)]
+    assert decoded(result.ports[1]) == [
+        Request(1, 0, 87, 5, 2, 0, 20, 80, 120)]
+
+
 # ====================================================================
 # Six engines: sectors and sharing
 # ====================================================================

@@ -194,7 +194,9 @@ module svx_drain
   logic                 out_empty;
   logic                 out_last;
 
-  assign word_entry = entry_empty ? {51'd0, head_tag} : read_entry[head_bank];
+  // Every word carries the event's tag from the end strobe, since the
+  // entry keeps the tag of the track that first wrote it.
+  assign word_entry = {entry_empty ? 51'd0 : read_entry[head_bank][58:8], head_tag};
 
   svx_request_fifo #(
     .WIDTH (WORD_BITS),
