@@ -106,8 +106,8 @@ save_stage 5_global_route
 
 # Repair after the detailed route costs another route, so it starts
 # only from a global route that nearly meets setup and hold.
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < -10.0 || $hold_slack < -2.0} {
   error [format "global route ends at %.1f ps setup and %.1f ps hold, too far for the detailed route" \
     $setup_slack $hold_slack]

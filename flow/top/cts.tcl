@@ -73,14 +73,18 @@ proc unbuffered_ports {} {
   return $ports
 }
 
-foreach bterm [unbuffered_ports] {
-  if {[$bterm getIoType] ne "INPUT"} {
-    continue
+proc buffer_free_inputs {} {
+  foreach bterm [unbuffered_ports] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $::port_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_buffer_$name -net_name ${name}_buffered
   }
-  set name [$bterm getName]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
-    -buffer_name port_buffer_$name -net_name ${name}_buffered
 }
+
+buffer_free_inputs
 
 set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
 if {[llength $unbuffered] > 0} {
@@ -253,7 +257,7 @@ proc launch_slack {pins} {
 
 set late_registers {}
 foreach path [find_timing_paths -from [get_ports trk*] -path_delay max -scenes slow \
-                -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$skew_slack * 1e-12}]] {
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_slack] {
   set end [$path pin]
   if {![$end is_top_level_port] && [regexp {^S?DFF|^SDFH} [get_property [$end instance] ref_name]]} {
     lappend late_registers [get_full_name [$end instance]]
@@ -334,6 +338,10 @@ report_stage 4_cts_before_repair
 # for the difference between placement estimates and extracted wires.
 repair_timing -setup -setup_margin 5
 repair_hold_ends 5
+
+# Setup repair may remove an input's buffer where its net reaches only
+# reset pins (axi_rst_n), so such inputs get a new one.
+buffer_free_inputs
 
 set unbuffered [lmap bterm [unbuffered_ports] {$bterm getName}]
 if {[llength $unbuffered] > 0} {
