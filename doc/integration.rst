@@ -342,10 +342,11 @@ chain data. The budget is 420 ps at each end.
 8.1 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions (IDCODE, MBIST, MBIST_STATUS and BYPASS), their codes and
-the IDCODE value are given in the specification, section 9.1. The TAP
-runs on ``tck`` in every mode.
+The TAP controller, the 4-bit instruction register, BYPASS and IDCODE
+follow IEEE 1149.1. The TAP has no boundary-scan register, so it is not
+a boundary-scan port. Its instructions (IDCODE, MBIST, MBIST_STATUS and
+BYPASS), their codes and the IDCODE value are given in the
+specification, section 9.1. The TAP runs on ``tck`` in every mode.
 
 8.2 Scan
 --------

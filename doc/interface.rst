@@ -128,7 +128,8 @@ register port                 start may be refused while software polls
 core reset against traffic    Specification, section 8.2: work in flight is
                               discarded, open request events are closed by
                               one ``last`` and ``empty`` word, and both
-                              inputs resume at the same event.
+                              inputs resume at the same event while the
+                              tags follow the specification, section 2.2.
 AXI reset against traffic     The AXI access in flight is dropped. Track and
                               request traffic continues unchanged.
 TAP reset against BIST        BIST continues to its end.

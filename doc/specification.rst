@@ -19,7 +19,7 @@ The block has two levels. The partition ``svx_engine`` is hardened once
 and placed ``NUM_ENGINES`` times (8). The top ``svx_top`` holds the input
 stage and distributor, the two request mergers, the latency monitor, the
 320-bit hit-bus pipeline, the AXI4-Lite register file with its table
-window, the memory BIST sequencer and an IEEE 1149.1 TAP.
+window, the memory BIST sequencer and a TAP.
 
 Each engine owns one phi sector of 360/``NUM_ENGINES`` degrees and
 processes one layer of one track per cycle, so one track every four
@@ -83,9 +83,10 @@ Bits       Field          Meaning
 An event ends on a stream with the word that has ``last`` set. A stream
 with no track in an event sends one word with ``kind`` 0 and ``last`` 1.
 A word with ``kind`` 0 and ``last`` 0 is accepted and discarded. Both
-streams carry the same event sequence in tag order. The event's tag, as
-used in requests, is the tag of the last word of stream 0. A last word of
-stream 1 whose tag differs sets ``STATUS.tag_mismatch``.
+streams carry the same event sequence in tag order. Each event's tag is
+one more, modulo 256, than the tag of the event before it. The event's
+tag, as used in requests, is the tag of the last word of stream 0. A
+last word of stream 1 whose tag differs sets ``STATUS.tag_mismatch``.
 
 2.3 Request word
 ----------------
@@ -98,7 +99,7 @@ Bits       Field          Meaning
 0          ``last``       last word of the event on this port
 1          ``empty``      the word carries no request
 9:2        ``tag``        event tag
-12:10      ``sector``     sector, equal to the engine index
+12:10      ``sector``     the engine's ``sector_index`` (section 3.1)
 19:13      ``module``     module: layer in 19:18, index in 17:13
 30:20      ``strip_lo``   first strip
 41:31      ``strip_hi``   last strip
@@ -124,7 +125,8 @@ A merge entry is the low 59 bits of a 64-bit merge-state word: ``tag``
 -----------------
 
 Each engine holds nine 64-bit configuration entries, loaded through the
-table window (section 7.3). All are 0 after a core reset.
+table window (section 7.3). All are 0 after a core reset. Every bit of
+an entry reads back as written, the bits that no field uses included.
 
 =======  =========  =================  =====================================
 Entry    Bits       Field              Meaning
@@ -484,10 +486,13 @@ request for the event costs the port one cycle.
 
 The register port is an AXI4-Lite slave on ``axi_clk`` with a 16-bit
 address and 32-bit data. ``axi_clk`` is clk divided by two with rising
-edges aligned. One access is served at a time. A write needs AWVALID and
-WVALID together. AWREADY with WREADY, or ARREADY, is high for one cycle,
-starting on the ``axi_clk`` edge after the valid signals are seen. Where a read and a write wait together, either may go
-first. Responses are OKAY or SLVERR.
+edges aligned. One access is served at a time, from its address
+handshake to its response handshake, so no access is taken while a
+response waits for BREADY or RREADY. A write needs AWVALID and WVALID
+together. AWREADY with WREADY, or ARREADY, is high for one cycle,
+starting on the ``axi_clk`` edge after the valid signals are seen. Where
+a read and a write wait together, either may go first. Responses are
+OKAY or SLVERR.
 
 ========================================  ==================================
 Case                                      Response
@@ -496,8 +501,9 @@ address not mapped                        SLVERR, read data 0
 write to a read-only register             SLVERR, no effect
 WSTRB other than 4'hF                     SLVERR, no effect
 table access while not allowed (7.3)      SLVERR, no effect, read data 0
-access in progress when core reset        SLVERR
-asserts
+core reset seen by the AXI side (8.2)     SLVERR, read data 0, for an access
+                                          whose response is not yet valid.
+                                          A response already valid is kept.
 ========================================  ==================================
 
 Address bits 1:0 are ignored.
@@ -513,24 +519,33 @@ Offset   Name             Acc.  Reset    Fields
 =======  ===============  ====  =======  ====================================
 0x0000   ``ID``           RO    const    0x5356_0001
 0x0004   ``CONTROL``      RW    0        0 ``run``
-0x0008   ``STATUS``       RO    0        0 ``run``, 1 ``idle``, 2
+0x0008   ``STATUS``       RO    0x2      0 ``run``, 1 ``idle``, 2
                                          ``tag_mismatch`` (sticky), 3
                                          ``bist_running``, 4
                                          ``bist_rejected`` (sticky)
 0x000C   ``LATENCY``      RW    0        7:0 ``max``, 8 ``over``; a write
-                                         clears both
+                                         clears both, and layer-3 commits
+                                         from edge H+4 of the write on
+                                         count again (section 9.2)
 0x0010   ``MARGIN``       RW    0        15:0 ``SECTOR_MARGIN``
-0x0014   ``TRACKS``       RO    0        tracks taken, 32-bit, wraps
+0x0014   ``TRACKS``       RO    0        tracks taken, 32-bit, wraps, not
+                                         counting words dropped after a
+                                         core reset
 0x0018   ``EVENTS``       RO    0        events ended, 32-bit, wraps
 0x001C   ``REQUESTS``     RO    0        non-empty request words sent
 0x0020   ``BIST``         RO    0        7:0 ``done``, 15:8 ``fail``
 0x8000+  table window     RW    -        section 7.3
 =======  ===============  ====  =======  ====================================
 
+Bits that the table does not list read 0, and writes to them have no
+effect.
+
 ``idle`` is 1 when no track, event or drain is in flight anywhere and
-both streams are between events. A write of ``run`` 1 while BIST runs
-gets SLVERR. ``STATUS.tag_mismatch`` and ``bist_rejected`` clear on a
-core reset only.
+both streams are between events. Request words that a merger holds for
+a stalled port do not count as in flight, and a stream that still drops
+the words of a cut event (section 8.2) is between events. A write of
+``run`` 1 while BIST runs gets SLVERR. ``STATUS.tag_mismatch`` and
+``bist_rejected`` clear on a core reset only.
 
 7.3 Table window
 ----------------
@@ -540,10 +555,12 @@ the engine, 11:10 the table (0 geometry, 1 scattering, 2 configuration),
 9:3 the entry and bit 2 the half (0 bits 31:0, 1 bits 63:32). An engine
 number of ``NUM_ENGINES`` or more, or table 3, is not mapped.
 
-A write of the low half is held in a staging register. A write of the
-high half writes the whole entry, with the staged low half. A read
-reads the entry and returns the half addressed. Configuration entries
-above 8 read 0 and ignore writes.
+The window has one staging register, shared by every engine and
+table. A write of the low half of an entry is held there. A write of
+the high half of any entry writes the whole entry, with the staged low
+half, and leaves the staging register unchanged. A read reads the entry
+and returns the half addressed. Configuration entries above 8 read 0
+and ignore writes.
 
 Table access is allowed only while ``run`` is 0, ``idle`` is 1 and BIST
 is not running. An access in progress holds off a BIST start, as section
@@ -605,10 +622,14 @@ Reset alone         Effect
                     either input had opened, so that they resume at the
                     same event. Tags are compared modulo 256: the newer
                     of the two latest tags t0 and t1 is t0 when t0 - t1
-                    is 1 or 2, else t1. A stream that has sent nothing
-                    since the framing state was cleared drops as many
-                    events as the other had opened. An AXI access in
-                    progress completes with SLVERR. A geometry or
+                    is 1 or 2, else t1. The rule relies on the tags of
+                    section 2.2, so a core reset after a tag mismatch
+                    can leave the inputs up to two events apart, until a
+                    later core reset between events. A stream that has
+                    sent nothing since the framing state was cleared
+                    drops as many events as the other had opened. An
+                    AXI access whose response is not yet valid
+                    completes with SLVERR (section 7.1). A geometry or
                     scattering write that the register file has taken is
                     still written. Configuration entries and the staged
                     low half return to 0. BIST stops, its ``done``,
@@ -667,8 +688,11 @@ bist mode holds it at 1 and times the March C- controller alone.
 9.1 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register whose
-capture value is 0101. TDO changes on the falling edge of tck.
+The TAP controller, the 4-bit instruction register, whose capture value
+is 0101, and the BYPASS and IDCODE registers follow IEEE 1149.1. The
+TAP has no boundary-scan register and no SAMPLE/PRELOAD or EXTEST
+instruction, so it is not a boundary-scan port. TDO changes on the
+falling edge of tck.
 
 ============  =======  ======  ============================================
 Instruction   Code     DR      Function
@@ -685,8 +709,10 @@ BYPASS        1111     1       every other code too
 Each engine runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) on its four macros at core clock, with all-zero and
 all-one words. The sequencer starts every engine at once. While BIST
-runs the track readies are low. ``done`` rises per engine at the end,
-and ``fail`` with it if any read differed.
+runs the track readies are low, but for the words of cut events that a
+stream still drops (section 8.2). ``done`` and ``fail`` clear when BIST
+starts. ``done`` rises per engine at the end, and ``fail`` with it if
+any read differed.
 
 The start from the TAP passes a two-stage synchronizer on clk. It
 arrives at the sequencer on the third rising edge of clk after the
@@ -705,17 +731,17 @@ WREADY), which is also a rising edge of clk. The register file takes
 every access on edge H+2. A table access is in progress on edges H+3 to
 H+8, and its response is valid from edge H+10.
 
-Every other access is answered on the edge that takes it. These are
-register reads and writes, a write of the low half of a table entry,
-which only stages its data, a read or write of an entry above 8 of the
-configuration table, and an access that the register file refuses with
-SLVERR (section 7.1). Each refuses a start that arrives on H+2, and no
-start on a later edge. The sequencer decodes no address on that edge.
-Release 1.1 decoded address bit 15 there, because the full table decode
-arrives too late in the clk period, and release 1.2 only rewires that
-gate. A write with WSTRB other than 4'hF is
-refused by the AXI port at once (section 7.1), never reaches the
-register file and refuses no start.
+Every other access is answered on the edge that takes it, and its
+response is valid from edge H+4. These are register reads and writes,
+a write of the low half of a table entry, which only stages its data, a
+read or write of an entry above 8 of the configuration table, and an
+access that the register file refuses with SLVERR (section 7.1). Each
+refuses a start that arrives on H+2, and no start on a later edge. The
+sequencer decodes no address on that edge. Release 1.1 decoded address
+bit 15 there, because the full table decode arrives too late in the clk
+period, and release 1.2 only rewires that gate. A write with WSTRB other than 4'hF is refused by the AXI port at
+once (section 7.1), with its response valid from edge H. It never
+reaches the register file and refuses no start.
 
 The table below gives the result of a start by the edge on which it
 arrives, where nothing else refuses it.
