@@ -534,7 +534,7 @@ $(TOP_VIEWS_DIR)/svx_top.%.sdc: $(TOP_VIEWS_IN)
 IR_MAP_INPUTS := --top-ir $(PROJECT_DIR)/build/signoff/$(TOP_LEVEL)/ir \
                  --engine-ir $(PROJECT_DIR)/build/signoff/$(ENGINE_LEVEL)/ir \
                  --top-def $(TOP_PD)/6_final.def --engine-def $(ENGINE_PD)/6_final.def
-HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff-3.0
+HANDOFF_DIR   := $(PROJECT_DIR)/build/handoff-3.1
 HANDOFF_FILES := $(TOP_GDS) $(TOP_VIEWS) $(CHECKS_DIR)/svx_top/6_final.v $(CHECKS_DIR)/svx_top/6_final.spef \
                  $(ENGINE_ROUTED_VIEWS) $(ENGINE_SDC_VIEWS) $(ENGINE_PD)/6_final.v $(CHECK_ENGINE_SPEF) $(ENGINE_GDS)
 
