@@ -66,21 +66,21 @@ svx_top6,wire_length_um,354812
 svx_top_1125,bench_engines,8
 svx_top_1125,bench_latency_cycles,13
 svx_top_1125,bench_tracks_per_cycle,2
-svx_top_1125,cell_area_um2,2871.44
+svx_top_1125,cell_area_um2,2558.86
 svx_top_1125,core_area_um2,83223.4
 svx_top_1125,die_area_um2,83862.6
 svx_top_1125,excepted_endpoints,772
 svx_top_1125,exceptions,14
-svx_top_1125,hold_slack_ns,0.007513
+svx_top_1125,hold_slack_ns,0.000453
 svx_top_1125,max_delays_ns,0.888888
 svx_top_1125,period_ns,0.888888
-svx_top_1125,power_mw,200.841
-svx_top_1125,setup_slack_ns,0.005094
+svx_top_1125,power_mw,201.195
+svx_top_1125,setup_slack_ns,0.005003
 svx_top_1125,synth_cells,9521
 svx_top_1125,timed_endpoints,23559
 svx_top_1125,tracks_per_engine_cycle,0.25
 svx_top_1125,tracks_per_ns,2.25
-svx_top_1125,wire_length_um,455926
+svx_top_1125,wire_length_um,461112
 svx_top_eco,bench_engines,8
 svx_top_eco,bench_latency_cycles,13
 svx_top_eco,bench_tracks_per_cycle,2

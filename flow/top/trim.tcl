@@ -62,11 +62,13 @@ set flavour_order {SL L R}
 # A trim is kept only while the registers behind the buffer keep hold
 # to 10 ps at both corners in every mode (the repair stage's margin),
 # their own launches keep setup to 15 ps (the repair stage's aim), and
-# their clock midpoint stays within 5 ps inside the sign-off's limit of
-# 5% of the period from the mean at both corners.
+# their clock midpoint stays within 4 ps inside the sign-off's limit of
+# 5% of the period from the mean at both corners. The flow's extraction
+# has put these midpoints within 1 ps of the project's skew check on the
+# same database.
 set hold_margin  10.0
 set setup_margin 15.0
-set skew_limit   [expr {0.05 * 888.888 - 5.0}]
+set skew_limit   [expr {0.05 * 888.888 - 4.0}]
 
 # The trim ends at the first flavour that brings the registers' worst
 # setup to this slack.
