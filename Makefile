@@ -92,7 +92,7 @@ ci: test-model test-scripts function check-floorplan route-engine equivalence-ro
 # Sign-off
 # --------------------------------------------------------------------
 
-# The 1.125 GHz grade, release 3.0: both levels built from the RTL and
+# The 1.125 GHz grade, release 3.1: both levels built from the RTL and
 # signed off whole, the bench timed alone first, then the project
 # checks and the hand-off with its digest list. The earlier releases
 # are make signoff-earlier (make/earlier.mk).
@@ -116,7 +116,7 @@ bench-times:
 	  grep -E '^(PASS|FAIL) +bench' $(BENCH_TIMES)/svx_top_1125.log || status=1; exit $$status
 
 # The hand-off must equal the one of the release run.
-HANDOFF_DIGEST_LIST ?= runs/031_handoff_3.0.digest
+HANDOFF_DIGEST_LIST ?= runs/032_handoff_3.1.digest
 HANDOFF_DIGEST       = $(PYTHON) scripts/handoff_digest.py --root $(CURDIR)
 .PHONY: check-handoff
 check-handoff:

@@ -64,6 +64,12 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 030  top     routed      +10.0     0        -24.6    0                0    83,863 um2
 030  top     repaired    -8.2      -8.2     +9.2     0                0    83,863 um2
 031  top     trimmed     -2.0      -2.0     +9.2     0                0    83,863 um2
+032  engine  placement   +24.4     0        +27.0    7 edges          n/a  6,809 um2, 2,706 um2
+032  engine  routed      +14.4     0        +5.5     0                0    6,809 um2
+032  top     placement   +19.1     0        -6.3     4 edges          n/a  83,863 um2, 2,433 um2
+032  top     routed      -0.1      -0.1     -5.3     0                0    83,863 um2
+032  top     repaired    -0.8      -0.8     +9.8     0                0    83,863 um2
+032  top     trimmed     +5.4      0        +9.8     0                0    83,863 um2
 028  top6    repaired    +31.7     0        +10.1    0                0    62,976 um2, 2,488 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
