@@ -949,7 +949,7 @@ are pytest cases in ``scripts/test_check_floorplan.py``,
 ``scripts/test_check_scan_shift.py``, ``scripts/test_check_simulation.py``
 and ``scripts/test_ir_map.py``.
 
-15 Release 3.0
+15 Release 3.1
 ==============
 
 15.1 Checks of the 1.125 GHz grade
@@ -982,7 +982,7 @@ floorplan, engine          starting utilization from ``2_scan.def``
 =========================  ==============================================
 
 The scan, reset, BIST, SLVT and IR conditions are those of sections 3
-to 6 and 9. Run 031 gives the results.
+to 6 and 9. Run 032 gives the results.
 
 15.2 Bad inputs
 ---------------

@@ -357,7 +357,7 @@ No.   Failing case                         Fix                                  
 S1    The rate goal, tracks per cycle      The period is written rounded        goals check of
       over the period at 2.25 or more,     down, 0.888888 ns (``axi_clk``       ``svx_top_1125``,
       could not pass at full rate. With    1.777776 ns), which is marginally    ``tracks_per_ns`` (runs
-      the period written as 0.888889 ns    faster than 1.125 GHz and so         030 and 031)
+      the period written as 0.888889 ns    faster than 1.125 GHz and so         030 to 032)
       the sustained bench reads exactly    tightens the clock. 2 / 0.888888
       2.000 tracks per cycle, 2.2499997    is 2.2500023, and the goal stays
       tracks per ns, so a perfect run      at 2.25.
@@ -366,7 +366,7 @@ S2    The register port's delay was        The register port keeps 940 ps,      
       rescaled to half of the new          which leaves 810 ps inside the       the ``s_axi_*`` paths of
       ``axi_clk`` period, 889 ps. The      block against 914 ps at 1.0625       ``svx_top_1125`` at
       master's clock-to-output and its     GHz, the largest loss of any port    940 ps (runs 030
-      wire to the south pins do not        group, to be read at the first       and 031)
+      wire to the south pins do not        group, to be read at the first       to 032)
       shrink with this block's clock, so   placement.
       a decode that takes 840 ps inside
       the block passes sign-off at 889

@@ -60,7 +60,7 @@ The six-engine derivative (release 2.0) is a block of its own. Section
 13 gives what differs for it, and the rest of this document applies to
 it only where section 13 says so.
 
-The 1.125 GHz grade (release 3.0) is the eight-engine block laid out
+The 1.125 GHz grade (release 3.1) is the eight-engine block laid out
 again at a faster clock. Section 14 gives what differs for it.
 
 2 Outline and pins
@@ -629,21 +629,28 @@ top. Those of the derivative are in its own sign-off record.
 ----------
 
 The grade ``svx_top_1125`` is the eight-engine block closed at a core
-clock of 1.125 GHz and released as 3.0. It holds eight copies of the
+clock of 1.125 GHz and released as 3.1. It holds eight copies of the
 grade's engine ``svx_engine_1125`` (macro ``svx_engine``), and both
-levels are laid out again. Its function is that of release 1.2, cycle for cycle, including
-the refusal of a BIST start on the edge that takes any access
-(specification, section 14). The chip sees the differences below.
+levels are laid out again. Its function is that of release 1.2, cycle
+for cycle, including the refusal of a BIST start on the edge that takes
+any access, except that every request word of an event carries the
+event's tag (specification, sections 2.2 and 3.7). Release 1.2 sent a
+request with the tag of the track that first wrote its entry, which
+differs only where a track's tag differs from the event's. The chip
+sees the differences below.
 
 =========================  ======================  ========================
-Item                       Release 1.2             Release 3.0
+Item                       Release 1.2             Release 3.1
 =========================  ======================  ========================
 ``clk`` period             0.941176 ns             0.888888 ns
 ``axi_clk`` period         1.882352 ns             1.777776 ns
 reset and scan port bound  941.176 ps              888.888 ps
 Liberty views              release 1.2's           the grade's own
-peak power                 189.0 mW, measured      200.8 mW, measured
-hand-off folder            as in section 11        ``build/handoff-3.0``
+peak power                 189.0 mW, measured      201.2 mW, measured
+request ``tag`` field      the tag of the track    the event's tag
+                           that first wrote the
+                           entry
+hand-off folder            as in section 11        ``build/handoff-3.1``
 =========================  ======================  ========================
 
 14.2 Clocks and port timing
@@ -660,7 +667,7 @@ so the time inside the block shrinks with the period. The table below
 gives both, on the terms of section 6.
 
 =======================  ===========  ============  ===========  ===========
-Ports                    Clock        Outside (ps)  Inside, 1.2  Inside, 3.0
+Ports                    Clock        Outside (ps)  Inside, 1.2  Inside, 3.1
 =======================  ===========  ============  ===========  ===========
 ``trk*``                 ``clk``      470           471 ps       419 ps
 ``req*``                 ``clk``      380           561 ps       509 ps
@@ -674,17 +681,17 @@ grade's own routed layout, and the chip must time the block with them.
 The clock means and reference registers of section 4 were measured on
 release 1.2 and do not apply to the grade.
 
-One clock buffer of the top's input stage, ``input_skew11710``, which
+One clock buffer of the top's input stage, ``input_skew11496``, which
 clocks eight of the distributor's track registers, is the LVT flavour of
-the buffer that the clock tree stage placed (run 031). It has the same
+the buffer that the clock tree stage placed (run 032). It has the same
 footprint and pins, so no cell, wire or pin moved; it delays those
-registers' clock by about 7 ps, within the 44.4 ps limit, and the
-grade's Liberty views include it.
+registers' clock by about 6.5 ps, to 40.7 ps from the mean at SS,
+within the 44.4 ps limit, and the grade's Liberty views include it.
 
 14.3 Power and drop
 -------------------
 
-The grade's peak power is 200.8 mW in the sign-off of run 031 (top
+The grade's peak power is 201.2 mW in the sign-off of run 032 (top
 with eight engines), against the 189.0 mW of release 1.2, and so above
 200 mW as estimated, because dynamic power grows with the clock and the
 added SLVT cells leak more (specification, section 14.7). The drop
@@ -695,7 +702,7 @@ hand-off carries the grade's own IR maps.
 14.4 Hand-off views
 -------------------
 
-The hand-off of release 3.0 is written into ``build/handoff-3.0``. It
+The hand-off of release 3.1 is written into ``build/handoff-3.1``. It
 holds the views of section 11 under the grade's names, as below.
 
 =============================  ==========================================
@@ -746,7 +753,7 @@ therefore load the views of one grade only, never of both.
 The grade keeps the items below from release 1.2.
 
 =========================  =================================================
-Item                       Release 3.0
+Item                       Release 3.1
 =========================  =================================================
 outline                    233.010 x 359.910 um, engine 87.264 x 78.030 um
 signal pins                names, layers and positions of release 1.0

@@ -1155,7 +1155,7 @@ derivative's sign-off in the targets table of the README (section 1).
 ---------------------
 
 The grade is the eight-engine block closed at a core clock of
-1.125 GHz and released as 3.0. Both levels are laid out again, so the
+1.125 GHz and released as 3.1. Both levels are laid out again, so the
 grade is a new set of masks for the engine and the top. Its levels are
 listed below. The top is elaborated with ``NUM_ENGINES`` at 8 and holds
 eight copies of the engine macro.
@@ -1246,7 +1246,9 @@ releases.
 =============================  ============================================
 Item                           In the grade
 =============================  ============================================
-function                       release 1.2, cycle for cycle
+function                       release 1.2, cycle for cycle, but every
+                               request word carries the event's tag
+                               (section 3.7)
 BIST start on the edge that    refused (section 9.2), in the RTL and not
 takes any access               by a layout change
 latency                        20 cycles (section 5.4)

@@ -58,7 +58,11 @@ map and range of every layer in every engine that the sector margin
 selects, merges the windows per module and forms the request words of
 both ports in merger order. Every word taken from ``req0`` and ``req1``
 is compared with the next expected word of its port. An empty word is
-compared on its ``last``, ``empty`` and ``tag`` fields only.
+compared on its ``last``, ``empty`` and ``tag`` fields only. Every word
+of an event is expected with the event's tag, the tag of the last word
+of stream 0 (specification, section 2.2), and in the mismatched event
+of ``test=tables`` every word of stream 1, tracks included, carries
+another tag.
 
 A core reset alone makes the scoreboard discard the expected words,
 expect one closing word (``last`` and ``empty`` with the latest tag) on
@@ -440,7 +444,8 @@ The engine is also mutated on its own in the sign-off of run 019, the
 release run, and checked through the same runs of the top. All 30
 mutants over all modules are caught (one more was proved equal), and 18
 of the 20 in control logic are caught, against the same requirements
-of 85% and 70%.
+of 85% and 70%. Since the drain sends the strobe's tag (run 032), 17 of
+the 20 are caught, as section 9.2 gives.
 
 =============  ======  ==========  =========  ========  =========
 Engine draw    Drawn   Caught      Proved     Survived  Required
@@ -663,17 +668,20 @@ sharing and not the engines' keep rule at that margin.
 --------
 
 The 1.125 GHz grade (specification, section 14) is verified with the
-testbench of section 1, exactly as release 2.0 ships it. Its runs are
-the twelve runs of section 2, each with ``+period_ns=0.888888`` added,
-and none is dropped. The edge test of section 2.3 runs at the end of
-``test=tap``.
+locked testbench of section 1 as it now stands, whose model gives every
+request word the event's tag. Its runs are the twelve runs of section
+2, each with ``+period_ns=0.888888`` added, and none is dropped or
+pending. The edge test of section 2.3 runs at the end of ``test=tap``.
 
-Nothing changed for the bench. The grade's RTL differs from the
-eight-engine elaboration of release 1.0 only in ``ACCESS_HOLDS_BIST``
-of ``svx_pkg``, which is now set at eight engines as well as at six.
-This carries release 1.2's refusal of a BIST start on the edge that
-takes any register access (specification, section 9.2) in the RTL, so
-the edge test now runs at eight engines too.
+The grade's RTL differs from the eight-engine elaboration of release
+1.0 in two points. ``ACCESS_HOLDS_BIST`` of ``svx_pkg`` is set at eight
+engines as well as at six, which carries release 1.2's refusal of a
+BIST start on the edge that takes any register access (specification,
+section 9.2) in the RTL, so the edge test runs at eight engines too.
+The drain sends every request word with the end strobe's tag
+(specification, section 3.7). On the RTL without that change the bench
+fails ``test=core_reset`` and ``test=tables`` on a request's tag (run
+032).
 
 Run 030 is the grade's first build and sign-off. The top was taken
 through the lock, design, bench, mutants and coverage checks of its
@@ -683,14 +691,15 @@ which passed all 29 of its checks. The engine's bench places it in the
 top as all eight engines and uses the first eleven runs of section 2,
 without ``test=protocol``.
 
-Run 031 ran the whole sign-off of both levels on the final layouts. The
-top passed all 32 of its checks, among them the twelve runs on the
-routed netlist (``gatesim``, 24 of 24 items), equivalence of the RTL
-with the synthesized and the routed netlists, and mutants and coverage
-with the figures below; the engine passed all 30. The twelve runs took
-36.0 s of simulation together when timed alone at the start of ``make
-signoff``, and 36.9 s in the recording run, against 28.8 s in run 030
-and the limit of 40 s.
+Run 032 ran the whole sign-off of both levels on the final layouts of
+release 3.1. The top passed all 31 checks of its recording run, among
+them the twelve runs on the routed netlist (``gatesim``, 24 of 24
+items), equivalence of the RTL with the synthesized and the routed
+netlists, and mutants and coverage with the figures below; the engine
+passed all 30. The twelve runs took 17.5 s of simulation together when
+timed alone at the start of ``make signoff``, against the limit of
+40 s. Run 031 took 36.0 s for the same runs; the machine's speed varies
+between sessions.
 
 9.2 Results
 -----------
@@ -779,11 +788,15 @@ Engine draw    Drawn   Caught      Proved     Survived  Required
                                    equal
 =============  ======  ==========  =========  ========  =========
 all modules    30      30 (100%)   1          0         85%
-control        20      18 (90%)    0          2         70%
+control        20      17 (85%)    0          3         70%
 =============  ======  ==========  =========  ========  =========
 
-The five survivors are those listed in section 5, and the reasons given
-there hold for the grade.
+Five survivors are those listed in section 5, and the reasons given
+there hold for the grade. The sixth, number 103 of the engine's control
+draw, holds the load enable of ``issue_tag`` at 0, so a track keeps the
+tag of an earlier one through the engine's pipeline. That tag reaches
+only the tag bits of the merge entry, which no request reads since the
+drain sends the strobe's tag, so no test at the ports can see it.
 
 ===============  ======  =================================================
 Draw             Number  Mutant
@@ -796,6 +809,8 @@ top, control     106     ``svx_engine.sv:449``, ``ce`` of engine 5's
                          geometry macro stuck at 1
 engine, control  92      ``svx_engine_issue.sv:133``, load enable of
                          ``issue_phi0`` stuck at 1
+engine, control  103     ``svx_engine_issue.sv:133``, load enable of
+                         ``issue_tag`` stuck at 0
 engine, control  106     ``svx_helix.sv:110``, reset of ``product_valid``
                          removed
 ===============  ======  =================================================
@@ -805,22 +820,23 @@ engine, control  106     ``svx_helix.sv:110``, reset of ``product_valid``
 
 The following are not covered for the grade:
 
-* The tables of section 9.2 are those of run 030, on the RTL. Run 031
-  repeated the bench, mutants and coverage with the same verdicts,
-  coverage counts,
-  survivors and engine and latency figures; its per-run times and the
+* The tables of section 9.2 are those of run 030, on the RTL, but for
+  the mutants of the engine's draw, which are run 032's. Runs 031 and
+  032 repeated the bench, mutants and coverage with the same verdicts
+  and latency figures; their per-run times, coverage counts and the
   directed checks' counts were not read again.
-* The bench's margin to its 40 s limit is about 3 s on the machine of
-  run 031 (section 9.1).
+* The bench's margin to its 40 s limit was about 3 s on the machine of
+  run 031 and 22 s in run 032 (section 9.1).
 * No run uses a margin above half a sector at eight engines. The random
   runs draw margins of 100 to 4,000 units against a half sector of
   4,096, and the largest-margin case of section 8.1 runs at six engines
   only.
-* The five mutants above still survive.
+* The six mutants above still survive.
 * The simulator resolves 1 ps, so the runs apply periods of 0.888 ns to
   ``clk`` and 1.776 ns to ``axi_clk``, which the sign-off accepts. The
   figures are counted in cycles.
 * The engine's own draw is judged without ``test=protocol``.
-* The bench is unchanged, so the weaknesses of section 7, the gaps of
-  the edge test in section 2.3 and the shift mode left out of section 6
-  apply to the grade as they stand.
+* The bench changed only in the tags it expects and drives, so the
+  weaknesses of section 7, the gaps of the edge test in section 2.3 and
+  the shift mode left out of section 6 apply to the grade as they
+  stand.
