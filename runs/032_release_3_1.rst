@@ -229,3 +229,23 @@ was written from it (``runs/032_handoff_3.1.digest``, 25 files);
   until a later RTL change.
 * The engine's gate was first given periods of 800 and 860 ps, which
   stopped at the overflow check before reaching it (section 4.2).
+
+8 Release bars
+==============
+
+The sign-off's release bars ran on the databases of sections 4 and 5,
+each with the machine to itself and its own output folder:
+
+* ``svx_engine_1125``: SIGNOFF PASS, 30 checks, in about 9 minutes.
+  Mutants: all modules 30 of 30 caught (one other proved equivalent),
+  control 17 of 20 (survivors 92 and 103, ``svx_engine_issue.sv:133``,
+  and 106, ``svx_helix.sv:110``). The record check passed (17 of 17).
+* ``svx_top_1125``: SIGNOFF PASS, 32 checks, in about 18 minutes, with
+  the figures of section 5 and the record check passed (20 of 20).
+  Mutants: all modules 28 of 30 caught (two others proved equivalent;
+  survivors 4, ``svx_merge.sv:142``, and 9,
+  ``svx_latency_monitor.sv:45``), control 19 of 20 (three proved
+  equivalent; survivor 106, ``svx_engine.sv:449``). The planted VDD-VSS
+  short on an engine strap was caught by the LVS shorts check, and its
+  triage printed ``VSS to VDD on M6 at (80.416, 8.388) um``. The twelve
+  bench runs took 14.0 s of simulation.
