@@ -178,7 +178,11 @@ The worst setup path is ``trk0_data[30]`` to ``u_distributor.take_q[4]``
 +0.45 ps, followed by track inputs into ``u_distributor.word_q`` in the
 same mode at about +2.4 ps. Release 3.0 had +7.5 ps of hold. The flow's
 final database read +9.8 ps, so the flow's hold repair and the
-sign-off differ by about 9 ps on these port paths.
+sign-off differ by about 9 ps on these port paths. In shift mode the
+flow's port budget counts from ``u_register_file.staging[25]`` and the
+sign-off's from ``u_hit_pipe.north_stage[305]``, so the two launch the
+port paths from different reference registers; whether that is the
+whole difference was not checked.
 
 The bench's twelve runs took 17.5 s of simulation, timed alone at the
 start of ``make signoff``.
@@ -249,3 +253,25 @@ each with the machine to itself and its own output folder:
   short on an engine strap was caught by the LVS shorts check, and its
   triage printed ``VSS to VDD on M6 at (80.416, 8.388) um``. The twelve
   bench runs took 14.0 s of simulation.
+
+9 Release run from a fresh clone
+================================
+
+Release 3.1 is commit 5e0e6e6. ``make signoff`` ran in a fresh clone of
+it with ``build/`` empty, in 45.5 minutes (2,731 s), and exited 0. The
+clone lay outside the project's folder, so the sign-off's lock check had
+no locked copy to compare and read N/A there. The figures equal those
+of sections 4 to 6:
+
+* the trim chose ``input_skew11496`` as LVT, and the flow read setup
+  +5.4 ps and hold +9.8 ps;
+* ``svx_engine_1125``: SIGNOFF PASS, 29 checks, setup +19.2 ps, hold
+  +5.7 ps, 23.8 mW;
+* ``svx_top_1125``: SIGNOFF PASS, 31 checks, setup +5.0 ps, hold
+  +0.45 ps, 201.2 mW, 2.25 tracks per ns, the record check passed;
+* every project check passed with the figures of section 6;
+* the hand-off equals ``runs/032_handoff_3.1.digest`` (25 of 25 files).
+
+The bench, timed alone at its start, took 19.9 s of simulation.
+``make signoff-earlier`` was not run again: ``make/earlier.mk`` and
+release 2.0's commit are unchanged since run 031.
