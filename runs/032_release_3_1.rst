@@ -275,3 +275,7 @@ of sections 4 to 6:
 The bench, timed alone at its start, took 19.9 s of simulation.
 ``make signoff-earlier`` was not run again: ``make/earlier.mk`` and
 release 2.0's commit are unchanged since run 031.
+
+``.ci/run`` passed in a fresh clone of commit 3492f1a, whose code is
+that of 5e0e6e6, with an empty HOME: ``ci: 7 passed, 0 failed`` in
+529 s.
