@@ -9,6 +9,8 @@ SHELL        := /bin/bash
 RESTORED     := $(shell python3 scripts/restore_mtimes.py)
 
 include tools/tools.mk
+include tools/top6.mk
+include tools/checks_top6.mk
 include flow/ir_sources.mk
 include make/earlier.mk
 
@@ -38,11 +40,21 @@ test-scripts:
 # The bench of the 1.2 top, run at the grade's period
 .PHONY: bench function
 bench:
-	$(SIGNOFF) run signoff/svx_top_1125.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/svx_top_1125.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # bench, mutants and coverage in one run
 function:
-	$(SIGNOFF) run signoff/svx_top_1125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/svx_top_1125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
+
+# The same for the six-engine derivative, at its own period
+.PHONY: bench-top6 function-top6
+bench-top6:
+	$(SIGNOFF) run signoff/svx_top6.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-top6
+
+function-top6:
+	$(SIGNOFF) run signoff/svx_top6.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function-top6
 
 # --------------------------------------------------------------------
 # Implementation
@@ -51,7 +63,7 @@ function:
 # The sign-off's feed points are built too, since its rebuilt check
 # holds them to the committed copies.
 .PHONY: all implementation
-all: synth gds-engine views-engine gds-top ir-sources
+all: synth gds-engine views-engine gds-top ir-sources top6
 
 implementation: all
 
@@ -60,7 +72,7 @@ implementation: all
 # --------------------------------------------------------------------
 
 .PHONY: early check-floorplan
-early: early-svx_engine_1125 early-svx_top_1125
+early: early-svx_engine_1125 early-svx_top_1125 early-svx_top6
 
 early-svx_engine_1125: early-def-engine
 	$(SIGNOFF) run signoff/svx_engine_1125.toml --early $(ENGINE_EARLY_DEF)
@@ -69,6 +81,9 @@ early-svx_engine_1125: early-def-engine
 # the routed engine's views.
 early-svx_top_1125: synth-top views-engine
 	$(SIGNOFF) run signoff/svx_top_1125.toml --early $(TOP_NETLIST)
+
+early-svx_top6: synth-top6 views-engine
+	$(SIGNOFF) run signoff/svx_top6.toml --early $(TOP6_NETLIST)
 
 check-floorplan: place-engine
 	$(PYTHON) scripts/check_floorplan.py $(ENGINE_EARLY_DEF) --level engine --start-def $(ENGINE_PD)/2_scan.def
@@ -80,47 +95,60 @@ check-floorplan-top: place-top
 # Continuous integration
 # --------------------------------------------------------------------
 
-# Reference model and check scripts, the grade's bench with mutants and
-# coverage, the engine's flow through placement, routing and
-# equivalence of its routed netlist, the floorplan targets, and the
-# constraint checks of both levels.
+# Reference model and check scripts, the benches of the grade and of
+# the six-engine derivative with mutants and coverage, the engine's flow
+# through placement, routing and equivalence of its routed netlist, the
+# floorplan targets, and the constraint checks of the engine and both
+# tops.
 .PHONY: ci
-ci: test-model test-scripts function check-floorplan route-engine equivalence-routed-engine early
-	@echo "ci: 7 passed, 0 failed"
+ci: test-model test-scripts function function-top6 check-floorplan route-engine equivalence-routed-engine early
+	@echo "ci: 8 passed, 0 failed"
 
 # --------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------
 
-# The 1.125 GHz grade, release 3.1: both levels built from the RTL and
-# signed off whole, the bench timed alone first, then the project
-# checks and the hand-off with its digest list. The earlier releases
-# are make signoff-earlier (make/earlier.mk).
+# The 1.125 GHz grade, release 3.1, and the six-engine derivative,
+# release 2.1: the engine and both tops built from the RTL and signed
+# off whole, the benches timed alone first, then the project checks and
+# the hand-offs with their digest lists. Release 2.0 and the releases
+# before it are make signoff-earlier (make/earlier.mk).
 .PHONY: signoff bench-times
 signoff: all
 	@status=0; \
 	$(MAKE) bench-times || status=1; \
 	$(SIGNOFF) run signoff/svx_engine_1125.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/svx_top_1125.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/svx_top6.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) -k project-checks-top6 || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
+	$(MAKE) handoff-2.1 || status=1; \
+	$(MAKE) check-handoff-2.1 || status=1; \
 	exit $$status
 
-# The top's twelve bench runs, timed by the sign-off
+# Each top's twelve bench runs, timed by the sign-off
 BENCH_TIMES := build/bench_times
 bench-times:
 	@mkdir -p $(BENCH_TIMES)
-	@$(SIGNOFF) run signoff/svx_top_1125.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	    --out $(BENCH_TIMES)/svx_top_1125 > $(BENCH_TIMES)/svx_top_1125.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL) +bench' $(BENCH_TIMES)/svx_top_1125.log || status=1; exit $$status
+	@status=0; \
+	for level in svx_top_1125 svx_top6; do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(BENCH_TIMES)/$$level > $(BENCH_TIMES)/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) +bench' $(BENCH_TIMES)/$$level.log | sed "s/^/$$level: /" || status=1; \
+	done; exit $$status
 
-# The hand-off must equal the one of the release run.
-HANDOFF_DIGEST_LIST ?= runs/032_handoff_3.1.digest
-HANDOFF_DIGEST       = $(PYTHON) scripts/handoff_digest.py --root $(CURDIR)
-.PHONY: check-handoff
+# Each hand-off must equal the one of its release run.
+HANDOFF_DIGEST_LIST    ?= runs/032_handoff_3.1.digest
+HANDOFF_21_DIGEST_LIST ?= runs/033_handoff_2.1.digest
+HANDOFF_DIGEST          = $(PYTHON) scripts/handoff_digest.py --root $(CURDIR)
+.PHONY: check-handoff check-handoff-2.1
 check-handoff:
 	$(HANDOFF_DIGEST) $(HANDOFF_DIR) --compare $(HANDOFF_DIGEST_LIST)
+
+check-handoff-2.1:
+	$(HANDOFF_DIGEST) $(HANDOFF_21_DIR) --compare $(HANDOFF_21_DIGEST_LIST)
 
 .PHONY: clean
 clean:
@@ -173,7 +201,7 @@ check-flat-timing:
 	  CHECK_ENGINE_NETLIST=$(FLAT_SIGNOFF)/$(ENGINE_LEVEL)/layout/final.v \
 	  CHECK_ENGINE_SPEF=$(FLAT_SIGNOFF)/$(ENGINE_LEVEL)/parasitics/$$process.spef \
 	  CHECK_TOP_SPEF=$(FLAT_SIGNOFF)/$(FLAT_TOP)/parasitics/$$process.spef \
-	  CHECK_SDC=constraints/$(TOP_LEVEL).func.sdc CHECK_CORNER=$$name \
+	  CHECK_SDC=constraints/$(FLAT_TOP).func.sdc CHECK_CORNER=$$name \
 	    $(STA) -no_init -no_splash -threads $(STA_THREADS) -exit scripts/check_flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(flat timing|worst|PASS|FAIL)' $$log || { tail -n 20 $$log; status=1; }; \
 	done; exit $$status

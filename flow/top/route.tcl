@@ -53,11 +53,16 @@ foreach mode {shift bist} {
 # M7 column pairs an engine). At 1.125 GHz repair packs the distributor
 # closer to that mouth, and one vertical edge there ended one track over
 # at 0.10 on M5 to M7, with free tracks, after 100 iterations as after
-# the default; 0.08 clears it.
+# the default; 0.08 clears it. In the six-engine top, wires turn at the
+# south-east corner of engine 1, at the mouth of the lower west channel,
+# and one vertical edge there ended one track over (capacity 25, usage
+# 26) at 0.05 on M3, with free tracks, and again with M5 to M7 at 0.06.
+# The derivative's flow gives M3 all of its tracks (ROUTE_M3_ADJUSTMENT
+# 0.00), which clears it.
 set top_layer M7
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2    0.20
-set_global_routing_layer_adjustment M3    0.05
+set_global_routing_layer_adjustment M3    [setting ROUTE_M3_ADJUSTMENT 0.05]
 set_global_routing_layer_adjustment M4    0.15
 set_global_routing_layer_adjustment M5-M7 0.08
 
