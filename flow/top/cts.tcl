@@ -78,7 +78,9 @@ proc buffer_free_inputs {} {
     if {[$bterm getIoType] ne "INPUT"} {
       continue
     }
-    set name [$bterm getName]
+    # A bus bit's brackets would stand inside the buffer's name, where
+    # the sign-off's parasitics no longer find its pins.
+    set name [string map {[ _ ] _} [$bterm getName]]
     insert_buffer -buffer_cell $::port_buffer -net [get_nets [[$bterm getNet] getName]] \
       -buffer_name port_buffer_$name -net_name ${name}_buffered
   }
