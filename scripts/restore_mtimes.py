@@ -44,7 +44,8 @@ def main():
         else:
             state[path] = [content, os.stat(path).st_mtime]
 
-    temporary = STATE + ".new"
+    # Makes started side by side each write their own copy.
+    temporary = f"{STATE}.{os.getpid()}.new"
     with open(temporary, "w") as handle:
         json.dump(state, handle, indent=0, sort_keys=True)
     os.replace(temporary, STATE)
