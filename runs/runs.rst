@@ -58,6 +58,7 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 028  top6    placement   +33.6     0        -5.3     3 edges          n/a  62,976 um2, 2,367 um2
 028  top6    clock tree  +15.4     0        +5.6     n/a              n/a  62,976 um2, 2,448 um2
 028  top6    routed      +37.7     0        +1.8     0                0    62,976 um2, 2,475 um2
+028  top6    repaired    +31.7     0        +10.1    0                0    62,976 um2, 2,488 um2
 030  engine  placement   +21.4     0        +28.1    0                n/a  6,809 um2, 2,720 um2
 030  engine  routed      +11.1     0        +7.2     0                0    6,809 um2
 030  top     placement   +30.3     0        -6.3     2 edges          n/a  83,863 um2
@@ -70,9 +71,17 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 032  top     routed      -0.1      -0.1     -5.3     0                0    83,863 um2
 032  top     repaired    -0.8      -0.8     +9.8     0                0    83,863 um2
 032  top     trimmed     +5.4      0        +9.8     0                0    83,863 um2
-028  top6    repaired    +31.7     0        +10.1    0                0    62,976 um2, 2,488 um2
+033  top6    placement   +38.0     0        -5.5     36 edges         n/a  62,976 um2, 2,290 um2
+033  top6    clock tree  +13.0     0        +5.6     n/a              n/a  62,976 um2, 2,366 um2
+033  top6    global      n/a       n/a      n/a      1 edge           n/a  62,976 um2, 2,366 um2
+033  top6    routed      +30.8     0        +1.2     0                0    62,976 um2, 2,476 um2
+033  top6    repaired    +30.7     0        +9.5     0                0    62,976 um2, 2,503 um2
+033  top6    trimmed     +30.6     0        +9.5     0                0    62,976 um2, 2,503 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
+Run 033 is release 2.1 of the six-engine derivative on the grade's
+engine: its global row is the first route, with M3 at 0.05, which
+stopped one track over, and its routed row the route with M3 at 0.00.
 Run 031 is the grade's top with one input stage clock buffer of the
 repaired database swapped for its LVT flavour (row trimmed, the flow's
 extraction; the sign-off reads +5.1 ps), built again from an empty

@@ -49,20 +49,20 @@ svx_top,wire_length_um,453533
 svx_top6,bench_engines,6
 svx_top6,bench_latency_cycles,14
 svx_top6,bench_tracks_per_cycle,1.5
-svx_top6,cell_area_um2,2388.09
+svx_top6,cell_area_um2,2502.96
 svx_top6,core_area_um2,62433.2
 svx_top6,die_area_um2,62975.6
 svx_top6,excepted_endpoints,692
 svx_top6,exceptions,14
-svx_top6,hold_slack_ns,0.004059
+svx_top6,hold_slack_ns,0.007539
 svx_top6,max_delays_ns,0.941176
 svx_top6,period_ns,0.941176
-svx_top6,power_mw,143.256
-svx_top6,setup_slack_ns,0.033932
+svx_top6,power_mw,152.527
+svx_top6,setup_slack_ns,0.032395
 svx_top6,synth_cells,9331
 svx_top6,timed_endpoints,22151
 svx_top6,tracks_per_engine_cycle,0.25
-svx_top6,wire_length_um,354812
+svx_top6,wire_length_um,370041
 svx_top_1125,bench_engines,8
 svx_top_1125,bench_latency_cycles,13
 svx_top_1125,bench_tracks_per_cycle,2
