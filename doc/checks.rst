@@ -888,18 +888,21 @@ the same list failing without the option, and a folder that the list
 does not hold.
 
 
-14 Release 2.0
-==============
+14 Six-engine top
+=================
 
 14.1 Checks of the six-engine top
 ---------------------------------
 
-The checks of sections 3 to 9 run on the derivative ``svx_top6`` with
-release 1.0's engine and write to ``build/checks_top6/``. ``make
+The checks of sections 3 to 9 run on the derivative ``svx_top6`` and
+write to ``build/checks_top6/``. In release 2.1 it places the grade's
+engine ``svx_engine_1125``, whose netlist, parasitics and views the
+checks read, and in release 2.0 it placed release 1.0's engine. ``make
 project-checks-top6`` runs them all, with the targets
 ``check-scan-top6``, ``check-reset-top6``, ``check-bist-top6``,
 ``check-vt-top6``, ``check-skew-top6``, ``check-flat-timing-top6``,
-``check-ir-maps-top6`` and ``check-floorplan-top6``. The scripts take
+``check-ir-maps-top6``, ``check-floorplan-top6`` and, from release 2.1,
+``check-pins-top6``. The scripts take
 the engine count as an option (``--engines``, ``CHECK_ENGINES``,
 ``CHECK_BLOCKS``) and the testbenches from the define
 ``SVX_SIX_ENGINES``, with the eight-engine values as defaults, so the
@@ -916,8 +919,9 @@ BIST                       clean run with done 0x3F and fail 0x00 in the
                            18-bit ``MBIST_STATUS`` layout, and a stuck
                            bit in ``u_bank1`` of engine 0 and of engine 5
                            reported as fail 0x01 and 0x20
-clock tree                 as section 7, and the tree reaches the clock
-                           pins of exactly six engines
+clock tree                 as section 7 at 1.0625 GHz (47.1 ps), and the
+                           tree reaches the clock pins of exactly six
+                           engines
 flat timing                as section 8, with exactly six engines
 IR maps                    as section 9, with exactly six engines in the
                            top's DEF
@@ -929,6 +933,9 @@ floorplan                  die 233.010 x 270.270 um, two columns of three
                            lower channel, ``hit_in`` north and
                            ``hit_out`` south over the spine, the rest on
                            the south edge, and four top chains
+pins (release 2.1)         every signal pin of the routed DEF (1,213)
+                           equal in name, layer and rectangle to release
+                           2.0's, listed in ``flow/pins/svx_top6_2_0.tcl``
 =========================  ==============================================
 
 14.2 Bad inputs
@@ -947,7 +954,9 @@ count line is missing). The flat timing, skew and IR map checks failed
 with the engine count of the other top. The cases that need no layout
 are pytest cases in ``scripts/test_check_floorplan.py``,
 ``scripts/test_check_scan_shift.py``, ``scripts/test_check_simulation.py``
-and ``scripts/test_ir_map.py``.
+and ``scripts/test_ir_map.py``. The pin check of release 2.1 is the
+grade's script with another list, whose failure on a moved pin section
+15.2 gives.
 
 15 Release 3.1
 ==============

@@ -56,7 +56,7 @@ hand-off LEF, which releases 1.0 to 1.2 share. The timing, power and
 drop figures come from the sign-off of the 1.2 top and of the engine in
 run 027 unless another run is named.
 
-The six-engine derivative (release 2.0) is a block of its own. Section
+The six-engine derivative (release 2.1) is a block of its own. Section
 13 gives what differs for it, and the rest of this document applies to
 it only where section 13 says so.
 
@@ -527,15 +527,19 @@ have no electromigration figure.
 ----------
 
 The derivative ``svx_top6`` is delivered as one hard block of its own
-and released as 2.0. It holds six copies of release 1.0's engine
-partition, with that release's LEF, GDS, Liberty views and sign-off,
-and so 24 SRAM macros. Its function is that of release 1.2 at six
-engines (specification, section 13), including the refusal of a BIST
-start on the edge that takes any access. The chip sees the differences
-below.
+and released as 2.1, at the core clock of section 4. It holds six
+copies of the grade's engine partition ``svx_engine_1125`` (section 14),
+with that level's LEF, GDS, Liberty views and sign-off, and so 24 SRAM
+macros. Its function is that of the specification at six engines
+(section 13 there), including the refusal of a BIST start on the edge
+that takes any access, and every request word carries the event's tag.
+Release 2.1 keeps release 2.0's outline, pins and bumps and replaces
+it. Release 2.0 placed release 1.0's engine, which sends each request
+with the tag of the track that first wrote its merge entry. The chip
+sees the differences below against release 1.2.
 
 ==========================  ======================  ==========================
-Item                        Release 1.2             Release 2.0
+Item                        Release 1.2             Release 2.1
 ==========================  ======================  ==========================
 outline                     233.010 x 359.910 um    233.010 x 270.270 um
 engines, SRAM macros        8, 32                   6, 24
@@ -545,6 +549,11 @@ IDCODE                      0x1535_8001             0x1535_6001
 ``ID`` register             0x5356_0001             0x5356_0002
 module width in phi         1,024 units             2,048 units, bin 5 partial
 sustained rate              2 tracks per cycle      1.5 tracks per cycle
+engine partition            release 1.0's           ``svx_engine_1125``
+request ``tag`` field       the tag of the track    the event's tag
+                            that first wrote the
+                            entry
+hand-off folder             as in section 11        ``build/handoff-2.1``
 ==========================  ======================  ==========================
 
 The port budgets (section 6), the clocks and their uncertainty (section
@@ -563,7 +572,9 @@ east edge at the mouth of the lower east channel, over the same span.
 ``hit_in`` enters the north edge and ``hit_out`` leaves the south edge
 over the spine. The clocks, resets, register port, TAP, ``test_mode``,
 ``scan_en`` and the 28 scan bits are on the south edge. The pin
-coordinates are those of the derivative's own hand-off LEF. As in
+coordinates are those of the derivative's own hand-off LEF. Release 2.1
+places every one of its 1,213 signal pins from release 2.0's routed
+DEF, to the database unit, so either release fits the same slot. As in
 section 2.1, the LEF obstructs M1 to M9 over the whole outline.
 
 13.3 Bumps
@@ -620,7 +631,9 @@ bits 24 to 27.
 The measured figures of this document (cell counts, clock means and
 reference registers, port paths of the flat check, scan chain lengths
 of the top, power, static drop and IR maps) belong to the eight-engine
-top. Those of the derivative are in its own sign-off record.
+top. Those of release 2.1 are given in the README, section 6, with the
+run that measured them. Its hand-off holds the views of section 14.4
+for ``svx_top6`` and for the grade's engine that it places.
 
 14 1.125 GHz grade
 ==================
@@ -769,6 +782,6 @@ TAP and memory BIST        as in section 8, with BIST at core clock
 
 A BIST run keeps its 1,282 clk cycles, about 1.14 us at 1.125 GHz.
 
-Sections 1 to 13 keep the figures of releases 1.2 and 2.0. Their
-measured figures (cell counts, timing, clock means, chain lengths,
-power, drop and IR maps) do not apply to the grade.
+Sections 1 to 12 keep the figures of release 1.2. Their measured
+figures (cell counts, timing, clock means, chain lengths, power, drop
+and IR maps) do not apply to the grade.

@@ -145,12 +145,12 @@ the value after every earlier write on the port has taken effect.
 5 Six-engine derivative
 =======================
 
-The derivative ``svx_top6`` (release 2.0) is ``svx_top`` with six
+The derivative ``svx_top6`` (release 2.1) is ``svx_top`` with six
 engines (specification, section 13). The differences seen at its ports
 and registers are listed below.
 
 =========================  =============================  =============================
-Item                       ``svx_top`` (1.0 to 1.2)       ``svx_top6`` (2.0)
+Item                       ``svx_top`` (1.0 to 1.2)       ``svx_top6`` (2.1)
 =========================  =============================  =============================
 ``scan_in``, ``scan_out``  36 bits, top chains on 32 to   28 bits, top chains on 24 to
                            35                             27
@@ -173,6 +173,10 @@ request ``module``         1,024 phi units wide, 32       2,048 phi units wide, 
                                                           of a sector 682 or 683 units
 engines on ``req0``,       0 to 3, 4 to 7                 0 to 2, 3 to 5
 ``req1``
+request ``tag`` field      the tag of the track that      the event's tag on every
+                           first wrote the entry (the     word (specification, section
+                           grade, release 3.1, sends      2.2)
+                           the event's tag)
 sustained rate             2 tracks per cycle             1.5 tracks per cycle, both
                                                           streams back-pressured at
                                                           full load
@@ -183,4 +187,6 @@ the handshakes, ordering rules (section 3), register map and TAP
 instructions are unchanged. A BIST start on the edge that takes any
 access is refused as in release 1.2. The pins lie on the same edges,
 but the track and request pins stand at the lower channels of the
-shorter die (integration data, section 13).
+shorter die (integration data, section 13). Release 2.1 keeps every pin
+of release 2.0, which sent the tag of the track that first wrote the
+entry and which release 2.1 replaces.

@@ -950,20 +950,25 @@ that depend on a macro rest on typical-only Liberty and are estimates.
 
 The derivative ``svx_top6`` is the module ``svx_top`` elaborated with
 the macro ``SVX_SIX_ENGINES`` defined, which sets ``NUM_ENGINES`` to 6.
-It is released as 2.0. It places release 1.0's engine partition six
-times, with that release's LEF, GDS, Liberty views and sign-off
-unchanged. The sections above hold for it with ``NUM_ENGINES`` at 6,
-and this section gives what differs.
+It is released as 2.1 and runs at the core clock of section 1. It
+places the engine partition of the 1.125 GHz grade (``svx_engine_1125``,
+section 14) six times, with that level's LEF, GDS, Liberty views and
+sign-off unchanged. That engine keeps release 1.0's outline and pins.
+The sections above hold for it with ``NUM_ENGINES`` at 6, and this
+section gives what differs.
 
 Each engine owns a sector of 60 degrees and takes one track every four
 cycles (0.25 tracks per engine and cycle), so the sustained rate is 1.5
 tracks per cycle. The two streams can offer two tracks per cycle, and at
 that load both are back-pressured through ``trk*_ready``.
 
-In every other respect the derivative behaves as release 1.2. A BIST
-start that arrives on the edge on which the register file takes any
-access is refused (section 9.2). Release 1.2 gets this refusal from a
-metal-only change, and the derivative has it in its RTL.
+A BIST start that arrives on the edge on which the register file takes
+any access is refused (section 9.2), as in release 1.2, and the
+derivative has this refusal in its RTL. Every request word carries the
+event's tag (sections 2.2 and 3.7). Release 2.0 of the derivative
+placed release 1.0's engine, which sends each request with the tag of
+the track that first wrote its merge entry, and release 2.1 replaces
+it.
 
 No cycle is added to any path. The worst-case latency is the 20 cycles
 of section 5.4, made up of the same parts.
@@ -1026,7 +1031,7 @@ A request therefore names a module twice as wide in phi as at eight
 engines, where ``bin_shift`` is 10. This is the cost of six engines
 with the engine's fixed 128-entry tables. Modules of 1,024 units would
 need 11 bins a sector and 44 entries a layer, and so 256-entry tables
-and an engine partition other than release 1.0's.
+and another engine partition.
 
 Engine e is loaded with ``sector_start`` B(e), ``sector_width`` the size
 of sector e, ``sector_index`` e and ``bin_shift`` 11 (section 3.1).
@@ -1140,13 +1145,14 @@ number, which gives 13 VDD and 12 VSS bumps. M8 and M9 carry power
 only, with the straps and landing of section 12, and the M7 power
 columns are placed as at eight engines, ten pairs over each engine.
 
-The peak power is about 143 mW, of which six engines at 22.3 mW take
-133.8 mW and the top's own logic the rest, on 0.063 mm2. The upper edge
+The peak power is 152.5 mW in the sign-off of release 2.1 (run 033),
+of which the six engines take 142.8 mW and the top's own logic the
+rest, on 0.063 mm2. The upper edge
 of the north engines lies beyond the highest bump row and is the part
 of the die farthest from a bump. The drop limits are those of section
 12: 1.9% for the top at peak power, and 3% for both levels together at
 1.25 times peak power. The measured drops are given with the
-derivative's sign-off in the targets table of the README (section 1).
+derivative's sign-off in the targets table of the README (section 6).
 
 14 1.125 GHz grade
 ==================
@@ -1268,7 +1274,9 @@ spare cells                    none
 =============================  ============================================
 
 The layout places every pin from release 1.0's routed DEF, so the chip
-can take either grade in the same slot.
+can take either grade in the same slot. Releases 1.0 to 1.2 send each
+request with the tag of the track that first wrote its merge entry and
+do not meet section 2.2, and release 3.1 replaces them.
 
 14.7 Power and drop estimate
 ----------------------------

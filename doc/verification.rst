@@ -628,7 +628,9 @@ per engine every four cycles. The twelve runs took 16.9 s together in
 the simulator of the sign-off, one after another on a quiet machine,
 and the eight-engine runs 25.5 s. In the derivative's first whole
 sign-off run (run 028) its twelve runs took 21.1 s, against the limit
-of 40 s. The largest ``LATENCY`` over all runs is 20 cycles.
+of 40 s. In release 2.1's whole sign-off run (run 033) the simulator
+reported 12.4 s for the twelve runs. The largest ``LATENCY`` over all
+runs is 20 cycles.
 
 8.3 Bad inputs
 --------------
@@ -660,6 +662,34 @@ The sustained rate has no margin: one engine slot lost more than the
 run shows would put the figure under 1.5. The largest-margin case makes
 every engine map the whole circle, so it judges the distributor's
 sharing and not the engines' keep rule at that margin.
+
+8.5 Release 2.1
+---------------
+
+The testbench in ``tb/`` is the locked testbench, whose model gives
+every request the event's tag. Run at six engines on release 2.0's RTL
+(the tree with ``rtl/`` taken from commit 78bbbd4, in a scratch
+worktree), it failed two of its twelve runs, as release 1.0's engine
+must::
+
+    fail run/test=core_reset: BENCH FAIL, after: [45090000] ERROR req0:
+      got last 0 empty 0 tag 133 sector 0 module 13 strip 836..1008
+      z 1380..1428, expected last 0 empty 0 tag 5 ...
+    fail run/test=tables: BENCH FAIL, after: [149772000] ERROR req0:
+      got last 0 empty 0 tag 144 sector 2 module 9 strip 1270..2047
+      z 1146..1256, expected last 0 empty 0 tag 16 ...
+
+On the tree's RTL at six engines, whose drain sends the end strobe's
+tag, the same bench passed 17 of 17 items, and again in the whole
+sign-off run of release 2.1 (run 033). No pending row is kept for it.
+
+The mutants of that run were 29 of 30 caught and 19 of 20 of the
+control mutants. The control survivor is the one of section 9.2 (ce of
+engine 5's geometry macro stuck at 1). The other survivor inverts bit 5
+of stream 1's word on its way into engine 2's holding register. That
+bit belongs to the track's tag, which reaches only the merge entries'
+tag bits now that requests carry the event's tag, so no port shows it.
+It is of the same kind as the engine's survivor 103 of section 9.2.
 
 9 1.125 GHz grade
 =================
