@@ -213,7 +213,33 @@ derivative's GDS, LEF, Liberty at SS, TT and FF, resolved constraints
 of each mode, netlist and parasitics, the grade's engine views, and the
 IR maps. ``runs/033_handoff_2.1.digest`` was generated from it.
 
-8 Not checked
+8 Release run and CI
+====================
+
+Release 2.1 is commit 9ede765. ``make signoff`` ran in a fresh clone of
+it beside the project folder, with ``build/`` linked to an empty folder,
+and exited 0 after 4,025 s (67.1 minutes)::
+
+    svx_top_1125: PASS  bench        17 of 17 items passed, 68 s
+    svx_top6: PASS  bench        17 of 17 items passed, 61 s
+    SIGNOFF PASS svx_engine_1125: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS svx_top_1125: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS svx_top6: 32 passed; not applicable: frozen, antenna
+    PASS: all 25 files equal runs/032_handoff_3.1.digest, GDS dates and checkout paths aside
+    PASS: all 25 files equal runs/033_handoff_2.1.digest, GDS dates and checkout paths aside
+
+Each run compared the locked limits and its record. Every project
+check of both tops passed with the figures of runs 032 and 033. The
+benches took 22.0 s and 14.2 s of simulation, timed while CI ran in
+another clone, so they were not alone on the machine.
+
+``.ci/run`` passed in a fresh clone of commit 9ede765 with an empty
+HOME: ``ci: 8 passed, 0 failed`` in 884 s, beside the release run. A
+first attempt with the whole environment emptied stopped at synthesis,
+because ``FLOW_HOME`` was unset (``cannot read
+/platforms/asap7/lib/NLDM/...``).
+
+9 Not checked
 =============
 
 The derivative's engine is signed off at 1.125 GHz only, as the grade's
