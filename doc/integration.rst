@@ -20,6 +20,10 @@ the interface specification.
 
 This document describes release 1.2, which is release 1.1's routed top
 with a metal-only change (run 027) and release 1.0's engine (run 017).
+Like releases 1.0 and 1.1, it sends each request with the tag of the
+track that first wrote its merge entry, and not the event's tag that
+the specification, section 2.2, requires. Release 3.1 (section 14)
+takes its slot and replaces it.
 Release 1.1 added four cells to release 1.0's routed top (two buffers,
 a NOR2 and an OR2) in fill and decap sites and routed seven nets again
 (run 025). Release 1.2 moves one input pin of that NOR2 from address
