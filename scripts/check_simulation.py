@@ -11,7 +11,9 @@ from pathlib import Path
 
 from check_netlist import MACRO_MODELS, REPO, CheckError, run_simulation, write_cell_models
 
-VERDICT = re.compile(r"^CHECK (PASS|FAIL)\b.*$", re.M)
+def verdict_pattern(word):
+    """Lines that give the verdict: WORD PASS or WORD FAIL at the start."""
+    return re.compile(rf"^{re.escape(word)} (PASS|FAIL)\b.*$", re.M)
 
 
 def read_design(path):
@@ -52,6 +54,8 @@ def main():
                         help="simulate COPY in place of the RTL file FILE")
     parser.add_argument("--expect-lines", nargs=2, action="append", default=[], metavar=("COUNT", "TEXT"),
                         help="fail unless exactly COUNT lines of the output contain TEXT")
+    parser.add_argument("--verdict", default="CHECK", metavar="WORD",
+                        help="the testbench's verdict lines start with WORD PASS or WORD FAIL")
     parser.add_argument("--name", default="run", help="name of the log in the work folder")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--simulator", required=True,
@@ -85,14 +89,15 @@ def main():
         print(f"FAIL: {error}")
         return 1
 
+    verdict = verdict_pattern(arguments.verdict)
     found = [(count, text, [line for line in output.splitlines() if text in line]) for count, text in expected]
     for _, _, matches in found:
         shown = [line for line in matches if not line.startswith("check:")]
         if shown:
             print("\n".join(shown[:10]))
-    lines = [line for line in output.splitlines() if line.startswith("check:") or VERDICT.match(line)]
+    lines = [line for line in output.splitlines() if line.startswith("check:") or verdict.match(line)]
     print("\n".join(lines[-40:]))
-    verdicts = VERDICT.findall(output)
+    verdicts = verdict.findall(output)
     if code != 0:
         print("\n".join(output.splitlines()[-15:]))
         print(f"FAIL: simulation ended with exit code {code}")

@@ -31,14 +31,26 @@ print("CHECK PASS reset")
 '''
 
 
-def run(tmp_path, *extra):
+# Stands in for a bench that gives its verdict as the sign-off's benches do.
+BENCH_SIMULATOR = r'''
+import sys
+print("check: LATENCY 0x0000000d after one track")
+if "+fault" in sys.argv:
+    print("BENCH FAIL LATENCY reads 0x00000000 after a read of LATENCY")
+    print("BENCH FAIL 1 errors")
+else:
+    print("BENCH PASS")
+'''
+
+
+def run(tmp_path, *extra, simulator_text=SIMULATOR):
     simulator = tmp_path / "simulator.py"
-    simulator.write_text(SIMULATOR)
+    simulator.write_text(simulator_text)
     testbench = tmp_path / "check_tb.sv"
     testbench.write_text("module check_tb;\nendmodule\n")
     done = subprocess.run(
         [sys.executable, str(SCRIPT), str(testbench), "--top", "check_tb", "--rtl", "--name", "reset_top",
-         "--work", str(tmp_path / "work"), "--simulator", f"{sys.executable} {simulator} {{filelist}}", *extra],
+         "--work", str(tmp_path / "work"), "--simulator", f"{sys.executable} {simulator} {{filelist}} {{plusargs}}", *extra],
         capture_output=True, text=True, timeout=120)
     return done.returncode, done.stdout
 
@@ -82,3 +94,23 @@ def test_design_file_without_file_list_fails(tmp_path):
     status, output = run(tmp_path, "--design", str(design))
     assert status == 1
     assert output.startswith(f"FAIL: design file {design} has no file list")
+
+
+def test_bench_verdict_passes(tmp_path):
+    status, output = run(tmp_path, "--verdict", "BENCH", simulator_text=BENCH_SIMULATOR)
+    assert status == 0, output
+    assert "BENCH PASS" in output
+    assert output.splitlines()[-1] == "PASS: reset_top"
+
+
+def test_bench_verdict_fails(tmp_path):
+    status, output = run(tmp_path, "--verdict", "BENCH", "--plusarg", "+fault", simulator_text=BENCH_SIMULATOR)
+    assert status == 1
+    assert "BENCH FAIL LATENCY reads 0x00000000 after a read of LATENCY" in output
+    assert output.splitlines()[-1] == "FAIL: the testbench reported a failure"
+
+
+def test_bench_verdict_is_no_check_verdict(tmp_path):
+    status, output = run(tmp_path, simulator_text=BENCH_SIMULATOR)
+    assert status == 1
+    assert output.splitlines()[-1].startswith("FAIL: no verdict in ")
