@@ -19,9 +19,9 @@ CHECK_TOP6_STAGE        := $(basename $(notdir $(CHECK_TOP6_DATABASE)))
 CHECK_TOP6_NETLIST      ?= $(CHECK_TOP6_DIR)/svx_top/$(CHECK_TOP6_STAGE).v
 
 .PHONY: project-checks-top6 check-top6-database check-scan-top6 check-reset-top6 check-bist-top6 \
-        check-vt-top6 check-skew-top6 check-flat-timing-top6 check-ir-maps-top6 check-floorplan-top6 \
+        check-latency-register-top6 check-vt-top6 check-skew-top6 check-flat-timing-top6 check-ir-maps-top6 check-floorplan-top6 \
         check-pins-top6
-project-checks-top6: check-scan-top6 check-reset-top6 check-bist-top6 check-vt-top6 check-skew-top6 \
+project-checks-top6: check-scan-top6 check-reset-top6 check-latency-register-top6 check-bist-top6 check-vt-top6 check-skew-top6 \
                      check-flat-timing-top6 check-ir-maps-top6 check-floorplan-top6 check-pins-top6
 
 # --------------------------------------------------------------------
@@ -55,6 +55,13 @@ check-reset-top6:
 	  --design $(CHECK_TOP6_DESIGN) \
 	  --expect-lines 1 'elaborated with $(CHECK_TOP6_ENGINES) engines and $(CHECK_TOP6_CHAINS) scan chains' \
 	  --name reset_top --work $(CHECK_TOP6_DIR)/reset --simulator "$(CHECK_RTL_SIMULATOR)"
+
+# The LATENCY register bench at six engines, on the RTL
+check-latency-register-top6:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(PROJECT_DIR)/tests/bench/svx_latency_register_tb.sv \
+	  --top svx_latency_register_tb --rtl --design $(CHECK_TOP6_DESIGN) --verdict BENCH \
+	  --plusarg +period_ns=0.941176 --expect-lines 1 'svx_latency_register_tb, $(CHECK_TOP6_ENGINES) engines' \
+	  --name latency_register --work $(CHECK_TOP6_DIR)/latency_register --simulator "$(CHECK_RTL_SIMULATOR)"
 
 # Clean, then a stuck bit in the first engine and in the last
 CHECK_TOP6_BIST_ENGINES := 0 5

@@ -438,6 +438,16 @@ check-reset-rtl:
 	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_reset_tb.sv --top check_reset_tb --rtl \
 	  --name reset_top --work $(CHECKS_DIR)/reset --simulator "$(CHECK_RTL_SIMULATOR)"
 
+# The LATENCY register bench, which the sign-off runs as an extra bench,
+# on the RTL. Its [[fault]] entry plants a clear that follows every
+# register access and shows that this run then fails.
+.PHONY: check-latency-register
+check-latency-register:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(PROJECT_DIR)/tests/bench/svx_latency_register_tb.sv \
+	  --top svx_latency_register_tb --rtl --verdict BENCH --plusarg +period_ns=0.888888 \
+	  --expect-lines 1 'svx_latency_register_tb, 8 engines' \
+	  --name latency_register --work $(CHECKS_DIR)/latency_register --simulator "$(CHECK_RTL_SIMULATOR)"
+
 check-reset-engine: $(CHECK_ENGINE_NETLIST)
 	$(PYTHON) $(CHECK_SCRIPTS)/check_simulation.py $(CHECK_CASES)/check_engine_tb.sv --top check_engine_tb \
 	  --netlist $(CHECK_ENGINE_NETLIST) --plusarg +test=reset \
