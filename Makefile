@@ -165,7 +165,7 @@ STA          ?= sta
 STA_THREADS  ?= 4
 
 .PHONY: project-checks check-vt-engine check-vt-top check-flat-timing check-ir-maps check-pins
-project-checks: check-scan-engine check-scan-top check-reset-rtl check-reset-engine \
+project-checks: check-scan-engine check-scan-top check-reset-rtl check-latency-register check-reset-engine \
                 check-bist-engine check-bist-top check-vt-engine check-vt-top check-skew-engine check-skew-top \
                 check-flat-timing check-ir-maps check-pins check-floorplan check-floorplan-top
 

@@ -218,8 +218,31 @@ from   = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP's own flip-flops asynchronously from TRST, and its release is bounded against tck by the constraints"
 
 # ------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------
+
+# A second bench at the ports: LATENCY keeps its value through every
+# other register and table-window access and clears only on its own
+# write (specification, section 7.2).
+[[extra_bench]]
+top       = "svx_latency_register_tb"
+files     = ["tests/bench/svx_latency_register_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=latency_register"]
+
+# ------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------
+
+# The clear of LATENCY made to follow every register access and every
+# write at offset bits 0x00C; the LATENCY register bench, run on the RTL
+# by the simulator, fails on it (a read of LATENCY is the first access
+# to show it).
+[[fault]]
+name    = "latency_clear_on_access"
+patch   = "tests/faults/latency_clear_on_access.patch"
+command = "make check-latency-register-top6"
+says    = "LATENCY reads 0x00000000 after a read of LATENCY"
 
 # One VSS via from an M7 column onto a VDD strap of g_engine[0], planted
 # in the routed DEF, which is then streamed again so that the GDS and

@@ -4,7 +4,7 @@
 //
 // A second bench of svx_top, at its ports only. The specification,
 // section 7.2, gives LATENCY as a read-write register that a write
-// clears; no other access changes it. The locked bench reads LATENCY
+// clears; no other access changes it. The testbench svx_tb reads LATENCY
 // once per test, so a register that cleared on reads or on other
 // accesses would still read within the limit there. This bench records
 // a latency with one track, then makes every other kind of access and
