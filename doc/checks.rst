@@ -21,22 +21,23 @@ The table lists the make targets. Targets that run the simulator or the
 router are in ``tools/tools.mk``, and ``make project-checks`` runs them
 all. Results go to ``build/checks/``.
 
-=======================  ==========================================  =========================
-Target                   Check                                       Script
-=======================  ==========================================  =========================
-``check-scan-engine``    scan shift, engine netlist                  ``check_scan_shift.py``
-``check-scan-top``       scan shift, top and engine netlists         ``check_scan_shift.py``
-``check-reset-rtl``      control outputs after reset, RTL top        ``check_simulation.py``
-``check-reset-engine``   control outputs after reset, engine         ``check_simulation.py``
-``check-bist-engine``    memory BIST, clean and with stuck bits      ``check_simulation.py``
-``check-bist-top``       memory BIST through the top's TAP           ``check_simulation.py``
-``check-vt-engine``      SLVT share of the engine                    ``check_vt_share.py``
-``check-vt-top``         SLVT share of the top                       ``check_vt_share.py``
-``check-skew-engine``    engine clock tree at SS and FF              ``check_clock_skew.tcl``
-``check-skew-top``       top clock tree at SS and FF                 ``check_clock_skew.tcl``
-``check-flat-timing``    setup and hold of both levels flat          ``check_flat_timing.tcl``
-``check-ir-maps``        IR maps of both levels at 1.25 times peak   ``ir_map.py``
-=======================  ==========================================  =========================
+============================  ==========================================  =========================
+Target                        Check                                       Script
+============================  ==========================================  =========================
+``check-scan-engine``         scan shift, engine netlist                  ``check_scan_shift.py``
+``check-scan-top``            scan shift, top and engine netlists         ``check_scan_shift.py``
+``check-reset-rtl``           control outputs after reset, RTL top        ``check_simulation.py``
+``check-latency-register``    LATENCY register bench, RTL top             ``check_simulation.py``
+``check-reset-engine``        control outputs after reset, engine         ``check_simulation.py``
+``check-bist-engine``         memory BIST, clean and with stuck bits      ``check_simulation.py``
+``check-bist-top``            memory BIST through the top's TAP           ``check_simulation.py``
+``check-vt-engine``           SLVT share of the engine                    ``check_vt_share.py``
+``check-vt-top``              SLVT share of the top                       ``check_vt_share.py``
+``check-skew-engine``         engine clock tree at SS and FF              ``check_clock_skew.tcl``
+``check-skew-top``            top clock tree at SS and FF                 ``check_clock_skew.tcl``
+``check-flat-timing``         setup and hold of both levels flat          ``check_flat_timing.tcl``
+``check-ir-maps``             IR maps of both levels at 1.25 times peak   ``ir_map.py``
+============================  ==========================================  =========================
 
 The top's netlist is written from its newest database (``6_final``,
 ``5_route``, ``4_cts`` or ``3_place`` in that order) by
@@ -1001,3 +1002,48 @@ read clock arrived 52.0 ps after the mean (run 030). The floorplan check
 failed when given the placed DEF as the starting one (starting
 utilization 56.8%, run 031). The pin check fails on a pin moved by 1 nm
 (``scripts/test_release_pins.py``).
+
+16 LATENCY register bench
+=========================
+
+16.1 Method
+-----------
+
+``check-latency-register`` runs the bench ``svx_latency_register_tb``
+(verification document, section 10) on the RTL top with the macro
+models, in the simulator, at 0.888888 ns. ``check-latency-register-top6``
+runs it on the RTL of the derivative's design file, with
+``SVX_SIX_ENGINES``, at 0.941176 ns. ``check_simulation.py`` takes the
+bench's ``BENCH PASS`` and ``BENCH FAIL`` lines as its verdict
+(``--verdict BENCH``), and the sign-off runs the same bench in its
+coverage and mutants checks.
+
+16.2 Pass condition
+-------------------
+
+The simulation exits 0, prints at least one verdict line and no
+``BENCH FAIL``, and prints the line of the engine count once (8 and 6).
+
+16.3 Result
+-----------
+
+Both pass (run 034): ``LATENCY 0x0000000d after one track`` at both
+engine counts, then ``BENCH PASS``.
+
+16.4 Bad input
+--------------
+
+With ``tests/faults/latency_clear_on_access.patch`` applied, the check
+of the grade failed::
+
+    check: LATENCY 0x0000000d after one track
+    BENCH FAIL LATENCY reads 0x00000000 after a read of LATENCY, 0x0000000d before it, with no write of LATENCY between
+    BENCH FAIL 1 errors
+    FAIL: the testbench reported a failure
+
+The sign-off's faults check of each top plants the same patch and runs
+the check of its engine count (``latency_clear_on_access``); in run 034
+it passed clean and exited 2 with that line on the patched copy. The
+tests of ``check_simulation.py`` cover the ``BENCH`` verdict with a
+passing and a failing stand-in of the simulator, and a ``BENCH PASS``
+that the default ``CHECK`` verdict does not accept.

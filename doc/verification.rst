@@ -532,7 +532,9 @@ The bench has the following known weaknesses:
 
 * The latency of a track is seen only through ``LATENCY``, as the
   largest value since the last clear. A single late track below the
-  largest value, or a wrong value below 20, goes unseen.
+  largest value, or a wrong value below 20, goes unseen. A maximum of 0
+  passes too, so a register that other accesses clear passes this
+  bench; the bench of section 10 fails on that clear.
 * The workload and the style 0 tables use full-width windows, so their
   strips and z strips clip to 0 and 2047 and do not test the range
   arithmetic (section 2.4). The aimed tracks of ``test=tables`` reach
@@ -870,3 +872,98 @@ The following are not covered for the grade:
   weaknesses of section 7, the gaps of the edge test in section 2.3 and
   the shift mode left out of section 6 apply to the grade as they
   stand.
+
+10 LATENCY register bench
+=========================
+
+10.1 Cases
+----------
+
+``svx_latency_register_tb`` (``tests/bench/``) is a second bench of
+``svx_top`` that drives its ports only. The testbench of section 1
+reads ``LATENCY`` once per test and checks it against the limit of 20
+cycles (section 7), so a register that cleared on other accesses would
+still read within the limit there. This bench holds the register to the
+specification, section 7.2: a write of ``LATENCY`` clears both fields,
+and no other access changes them. It runs one plusargs entry,
+``+test=latency_register``, in about 500 ns of simulated time:
+
+* after the resets, ``LATENCY`` reads 0;
+* with ``run`` set, one event of one track on ``trk0`` and an empty
+  last word on ``trk1`` records a latency, which must read with ``max``
+  from 1 to 20 and ``over`` 0 (13 cycles at both engine counts);
+* ``LATENCY`` is then read after each of: a read of ``LATENCY``, a
+  second read of it, a read of every other register, a read of an
+  unmapped offset (SLVERR), writes of ``MARGIN`` and ``CONTROL``, a
+  refused write of ``ID``, and a table-window write at 0x800C (offset
+  bits 14:2 equal to ``LATENCY``'s) refused with ``run`` 1, allowed
+  with ``run`` 0, and a table-window read there. Each read must give
+  the value of the read before it;
+* a write of ``LATENCY`` must then read 0, and a second event must
+  record the first event's value again.
+
+10.2 Where it runs
+------------------
+
+Both tops' sign-off configurations name it as an extra bench, so the
+sign-off's coverage and mutants checks run it beside the design's bench,
+and either check fails when it fails. Those checks run in ``make
+function`` and ``make function-top6``, which CI runs. The sign-off's
+``bench`` and ``gatesim`` checks run the design's bench alone, and at a
+release the coverage and mutants bars bind on the design's bench alone.
+The targets ``check-latency-register`` and
+``check-latency-register-top6`` run the same bench on the RTL in the
+simulator (checks document, section 16), and ``make project-checks``
+and ``make project-checks-top6`` include them.
+
+10.3 Bad inputs
+---------------
+
+``tests/faults/latency_clear_on_access.patch`` changes one line of the
+register file, so that the clear follows every register access start
+and every write at offset bits 0x00C::
+
+    latency_clear <= start & ~table_space | reg_write & (offset == OFFSET_LATENCY);
+
+On a patched copy the design's bench passed all 17 items of its
+sign-off check at the grade (run 034); its latency figure read 0, where
+it reads 13 on the RTL, because every access before the final read had
+cleared the register, and the bench's limit check accepts 0. A coverage
+check on a patched copy failed on the new bench (run 034)::
+
+    ERROR coverage     1 of 2 items passed, 40 s
+      error run: run test=latency_register of svx_latency_register_tb
+        does not pass: BENCH FAIL LATENCY reads 0x00000000 after a read
+        of LATENCY; 0x0000000d was recorded ...
+
+(the message of that first version of the bench; the bench now reports
+each change against the read before it, so the fault gives one line).
+The sign-off's faults check of both tops plants the patch and runs the
+project check on it, which must pass on a clean copy and fail with
+``LATENCY reads 0x00000000 after a read of LATENCY``. Four narrower
+clears were run once on the RTL in the simulator, each with the
+simulator's file in place of the register file (run 034), and each
+failed at the access named:
+
+=====================================================  =======================
+Clear                                                  First failing access
+=====================================================  =======================
+``reg_write & (offset == OFFSET_LATENCY)``             refused table write at
+                                                       0x800C
+``start & ~table_space & (offset == OFFSET_LATENCY)``  read of ``LATENCY``
+``start & reg_write & (offset == OFFSET_LATENCY)``     refused table write at
+                                                       0x800C
+``start & ~table_space & reg_write``                   write of ``MARGIN``
+=====================================================  =======================
+
+10.4 Not covered
+----------------
+
+* The bench runs on the RTL only: neither the sign-off's gate-level
+  runs nor a project check run it on a netlist. Equivalence of the RTL
+  with the synthesized and routed netlists stands for the netlists.
+* It records a single latency of 13 cycles. Its checks see a clear, not
+  a wrong maximum or a wrong ``over`` flag, which section 7 leaves to
+  the design's bench.
+* The write of ``LATENCY`` at the edge of a layer-3 commit (H+4 in the
+  specification, section 7.2) is not placed.
