@@ -79,6 +79,9 @@ Run  Level   Stage       WNS (ps)  TNS      Hold     Overflow         DRC  Area 
 033  top6    trimmed     +30.6     0        +9.5     0                0    62,976 um2, 2,503 um2
 ===  ======  ==========  ========  =======  =======  ===============  ===  ============================
 
+Run 034 added the LATENCY register bench and changed no layout; it
+built every layout again from an empty ``build/`` with the figures of
+runs 032 and 033, and has no rows of its own.
 Run 033 is release 2.1 of the six-engine derivative on the grade's
 engine: its global row is the first route, with M3 at 0.05, which
 stopped one track over, and its routed row the route with M3 at 0.00.
