@@ -142,5 +142,13 @@ coverage check ran the design's bench alone, without the extra bench.
 The bench runs on the RTL only. The sign-off's bench and gate-level
 checks do not run it, and at a release its coverage and mutants checks
 run the design's bench alone; the fault entry runs at a release as in a
-whole run (verification document, section 10.4). CI was run on the
-commit that adds this record (README, section 2).
+whole run (verification document, section 10.4).
+
+8 CI
+====
+
+``.ci/run`` passed in a fresh clone of commit 3b9d3cc, which adds this
+record, with an empty HOME and the machine to itself: ``ci: 8 passed,
+0 failed`` in 713 s. The coverage checks of ``function`` and
+``function-top6`` ran the extra bench at eight and six engines, and it
+ended with ``BENCH PASS``.
